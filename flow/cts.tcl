@@ -11,85 +11,47 @@ set reports $::env(REPORT_DIR)
 # Reset last at the clock gate
 # The enable holds the gate open while rst_n is low, and rst_n comes from the
 # port with the 700 ps budget of every spine input, while the gate's clock is
-# the earliest in the bank. Synthesis put rst_n at the head of a chain of AND
-# gates behind the inverter that drives ENA. We take it out of the chain and
-# turn the inverter into a NAND2 with rst_n on its second input, the same
-# function with one gate after the port.
-set db [ord::get_db]
+# the earliest in the bank. The RTL keeps the other terms on a net of their
+# own, so rst_n should reach ENA through at most two gates after its buffers.
+# With it three gates deep, run R7 missed the gate by 160 ps, so the stage
+# stops if synthesis has buried it again.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getInst] }
   }
   return ""
 }
-proc input_nets {inst} {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} { lappend nets [$iterm getNet] }
-  }
-  return $nets
-}
 set gate ""
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} { set gate $inst }
+  if {[string match ICG* [[$inst getMaster] getName]]} { lappend gate $inst }
 }
-set enable_net [[$gate findITerm ENA] getNet]
-set inverter [driver_of $enable_net]
-if {![string match INV* [[$inverter getMaster] getName]]} {
-  error "cts: the clock enable is driven by [[$inverter getMaster] getName], not an inverter"
-}
+if {[llength $gate] != 1} { error "cts: expected one clock gate, found [llength $gate]" }
 set reset_nets [list [[$block findBTerm rst_n] getNet]]
-foreach net $reset_nets {
-  foreach iterm [$net getITerms] {
+for {set index 0} {$index < [llength $reset_nets]} {incr index} {
+  foreach iterm [[lindex $reset_nets $index] getITerms] {
     set load [$iterm getInst]
     if {[$iterm isInputSignal] && [string match BUF* [[$load getMaster] getName]]} {
       lappend reset_nets [[$load findITerm Y] getNet]
     }
   }
 }
-set chain_net [[$inverter findITerm A] getNet]
-set reset_gate ""
-while {$reset_gate eq ""} {
-  if {[llength [$chain_net getITerms]] != 2} { error "cts: [$chain_net getName] in the enable chain has other loads" }
-  set and_gate [driver_of $chain_net]
-  if {![regexp {^AND(\d)x} [[$and_gate getMaster] getName] -> width]} {
-    error "cts: no rst_n input on the AND chain to the clock enable"
-  }
-  set next ""
-  foreach net [input_nets $and_gate] {
-    if {$net in $reset_nets} { set reset_gate $and_gate; set reset_net $net }
+set frontier [list [[$gate findITerm ENA] getNet]]
+set reset_depth 0
+for {set depth 1} {$depth <= 2 && !$reset_depth} {incr depth} {
+  set next {}
+  foreach net $frontier {
     set driver [driver_of $net]
-    if {$driver ne "" && [string match AND* [[$driver getMaster] getName]]} { set next $net }
+    if {$driver eq ""} continue
+    foreach iterm [$driver getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[$iterm getNet] in $reset_nets} { set reset_depth $depth }
+      lappend next [$iterm getNet]
+    }
   }
-  set chain_net $next
-  if {$reset_gate eq "" && $next eq ""} { error "cts: no rst_n input on the AND chain to the clock enable" }
+  set frontier $next
 }
-set kept [lsearch -all -inline -not -exact [input_nets $reset_gate] $reset_net]
-set narrower [expr {$width == 2 ? "BUFx2_ASAP7_75t_$vt_tag" : "AND[expr {$width - 1}]x1_ASAP7_75t_$vt_tag"}]
-set output_net [[$reset_gate findITerm Y] getNet]
-set location [$reset_gate getLocation]
-set name [$reset_gate getName]
-odb::dbInst_destroy $reset_gate
-set replacement [odb::dbInst_create $block [$db findMaster $narrower] ${name}_without_reset]
-foreach net $kept pin {A B C D} {
-  if {$net ne ""} { [$replacement findITerm $pin] connect $net }
-}
-[$replacement findITerm Y] connect $output_net
-$replacement setLocation {*}$location
-$replacement setPlacementStatus PLACED
-set chain_net [[$inverter findITerm A] getNet]
-set location [$inverter getLocation]
-set name [$inverter getName]
-odb::dbInst_destroy $inverter
-set nand [odb::dbInst_create $block [$db findMaster NAND2x1_ASAP7_75t_$vt_tag] ${name}_reset_last]
-[$nand findITerm A] connect $chain_net
-[$nand findITerm B] connect $reset_net
-[$nand findITerm Y] connect $enable_net
-$nand setLocation {*}$location
-$nand setPlacementStatus PLACED
-global_connect
-detailed_placement
-puts "cts: rst_n moved from $narrower's gate to [$nand getName] at the clock enable"
+if {!$reset_depth} { error "cts: rst_n is more than two gates from the clock gate's enable" }
+puts "cts: rst_n reaches the clock gate's enable through $reset_depth gate(s)"
 
 # SRAM clock pins off the tree
 # The tree builder puts macros on a tree of their own, which clocks the SRAMs

@@ -176,9 +176,15 @@ module itp_bank
 
   // Clock gate
   // Only the input stage runs on the free clock. The gate opens for any state
-  // that can change, and during reset and the walk.
-  assign clock_enable = !rst_n || !init_done || in_lk_valid || in_tr_valid || in_rp_valid
-                        || b3_port || b3_valid || b4_valid || b5_valid || queue_nonempty;
+  // that can change, and during reset and the walk. rst_n comes from the port
+  // with the spine's input budget, while the gate's clock is the earliest in
+  // the bank, so rst_n joins the other terms in the last gate before the
+  // enable: the kept net stops synthesis from folding it into their chain
+  // (run R7 missed the gate's setup by 160 ps with rst_n three gates deep).
+  (* keep *) logic bank_activity;
+  assign bank_activity = !init_done || in_lk_valid || in_tr_valid || in_rp_valid
+                         || b3_port || b3_valid || b4_valid || b5_valid || queue_nonempty;
+  assign clock_enable = !rst_n || bank_activity;
 
   itp_clock_gate u_clock_gate (
     .clk(clk),

@@ -79,8 +79,14 @@ set east_column [on_site [expr {$west_column + $sram_width + $channel_width}]]
 if {$east_column + $sram_width + $side_gap > $core_width} {
   error "floorplan: the SRAM block does not fit in $core_width um"
 }
+# The two rows of the block stand four cell rows apart: stacked without a gap,
+# the upper pair's lowest pin (rdata[0]) lay too close to the lower pair's M4
+# obstruction for a wire to leave it, and routing kept two M4 spacing markers
+# there (run R7). A hard blockage keeps cells out of the gap, whose rows are
+# too short for a tap.
+set row_gap [expr {4 * $row_height}]
 set lower_row $bottom_margin
-set upper_row [expr {$bottom_margin + $sram_height}]
+set upper_row [expr {$bottom_margin + $sram_height + $row_gap}]
 place_macro -macro_name [lindex $history_srams 0] -location [list 0 $lower_row] -orientation MY
 lassign $way_srams way0 way1 way2 way3
 place_macro -macro_name $way0 -location [list $west_column $lower_row] -orientation MY
@@ -91,6 +97,10 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
   }
+}
+foreach column [list $west_column $east_column] {
+  odb::dbBlockage_create $block [expr {round($column * $dbu)}] [expr {round(($lower_row + $sram_height) * $dbu)}] \
+    [expr {round(($column + $sram_width) * $dbu)}] [expr {round($upper_row * $dbu)}]
 }
 
 # Taps

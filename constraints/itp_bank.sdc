@@ -36,11 +36,14 @@ if {$sdc_mode eq "func"} {
 
 # Scan enable in the flow
 # scan_en changes only between shift and capture, which leaves its tree a
-# whole 10 ns shift cycle, so in the flow its setup gets eight clk cycles and
-# its hold stays at the same edge. The sign-off modes hold it constant.
+# whole 10 ns shift cycle, so in the flow its setup gets eight capture cycles
+# and its hold stays at the launch edge. Hold counts capture cycles, so that
+# the edge stays put for axi_clk registers too. The scan shift bench asserts
+# that scan_en holds for at least 16 clk cycles after each change. The
+# sign-off modes hold it constant.
 if {$sdc_mode eq "flow"} {
   set_multicycle_path -setup 8 -from [get_ports scan_en]
-  set_multicycle_path -hold 7 -from [get_ports scan_en]
+  set_multicycle_path -hold -end 7 -from [get_ports scan_en]
 }
 
 # Derates

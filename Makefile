@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all synth-bank synth-top floorplan-bank place-bank place-bank-ci abstract-bank b-exposure-bank clean FORCE
-.PHONY: cts-bank route-bank gds-bank views-bank
+.PHONY: cts-bank route-bank gds-bank views-bank views-top
 
 NUM_THREADS ?= 4
 YOSYS ?= yosys
@@ -45,7 +45,7 @@ BANK_ABSTRACT_LEF := $(BANK)/abstract/itp_bank.lef
 BANK_ABSTRACT_LIB_SLOW := $(BANK)/abstract/itp_bank_slow.lib
 BANK_ABSTRACT_LIB_FAST := $(BANK)/abstract/itp_bank_fast.lib
 
-all: place-bank abstract-bank place-top
+all: views-bank views-top
 
 # Content hashes
 # A stage reruns when the hash of its inputs, scripts and settings changes,
@@ -183,7 +183,7 @@ gds-bank: $(BANK)/final.gds $(BANK)/reports/final_clock_slow.txt
 # corner, each corner in a session of its own, on extracted parasitics
 BANK_VIEWS := $(BANK)/views
 VIEW_CORNERS := slow fast typical
-$(eval $(call inputs_rule,$(BANK)/views.inputs,$(BANK)/final.odb,flow/abstract.tcl $(PLATFORM_SCRIPT) $(BANK_SDC),$(FLOW_VT) $(VIEW_CORNERS)))
+$(eval $(call inputs_rule,$(BANK)/views.inputs,$(BANK)/final.odb $(BANK)/final.gds,flow/abstract.tcl $(PLATFORM_SCRIPT) $(BANK_SDC),$(FLOW_VT) $(VIEW_CORNERS)))
 $(BANK_VIEWS)/itp_bank.lef: $(BANK)/views.inputs
 	mkdir -p $(BANK_VIEWS)
 	for corner in $(VIEW_CORNERS); do \
@@ -192,7 +192,8 @@ $(BANK_VIEWS)/itp_bank.lef: $(BANK)/views.inputs
 	    $(run_openroad) flow/abstract.tcl > $(BANK)/views_$$corner.log 2>&1 \
 	    || { grep -E "ERROR|Error" $(BANK)/views_$$corner.log | head; exit 1; }; \
 	done
-	cp $(BANK)/final.v $(BANK)/final_slow.spef $(BANK)/final_fast.spef $(BANK)/final_typical.spef $(BANK_VIEWS)/
+	cp $(BANK)/final.v $(BANK)/final_slow.spef $(BANK)/final_fast.spef $(BANK)/final_typical.spef $(BANK)/final.gds $(BANK_SDC) $(BANK_VIEWS)/
+$(BANK_VIEWS)/itp_bank_slow.lib $(BANK_VIEWS)/itp_bank_fast.lib $(BANK_VIEWS)/itp_bank_typical.lib: $(BANK_VIEWS)/itp_bank.lef
 views-bank: $(BANK_VIEWS)/itp_bank.lef
 
 # Layout picture
@@ -262,6 +263,26 @@ four-state-bad:
 	grep -q "^FOUR-STATE FAIL" $(FOUR_STATE)/bad/sim.log
 	@echo "four-state-bad: the lost reset was found"
 
+# Sign-off of both levels
+# Both levels are built to their hand-off views, then sign-off runs on the
+# bank and then on the top, whose levels check reads the bank's run, and last
+# the project's own checks on the final databases and netlists. Each step
+# runs even when an earlier one fails, and the target fails when any did.
+OWN_CHECKS := scan-shift flat-timing cell-share b-exposure-final check-floorplan-final four-state
+.PHONY: signoff own-checks check-floorplan-final
+
+signoff: views-bank views-top
+	@status=0; \
+	$(SIGNOFF) run signoff/itp_bank.toml || status=1; \
+	$(SIGNOFF) run signoff/musette_itp.toml || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)
+
+check-floorplan-final: $(BANK)/final.odb $(TOP)/final.odb
+	$(MAKE) --no-print-directory check-floorplan CHECK_BANK_DB=$(BANK)/final.odb CHECK_TOP_DB=$(TOP)/final.odb
+
 # Continuous integration
 # Each step writes one line to build/ci/STEP.result. The steps run side by
 # side, and the summary fails when any step failed or wrote nothing.
@@ -300,7 +321,7 @@ ci-four-state-bad:
 	@$(call ci_result,four-state-bad,$(MAKE) --no-print-directory four-state-bad)
 
 ci-function-top:
-	@$(call ci_result,function-top,$(SIGNOFF) run signoff/musette_itp.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(BUILD)/signoff/ci-function-top)
+	@$(call ci_result,function-top,$(SIGNOFF) run signoff/musette_itp.toml -D bank_views=$(BANK)/abstract --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(BUILD)/signoff/ci-function-top)
 
 ci-function-bank:
 	@$(call ci_result,function-bank,$(SIGNOFF) run signoff/itp_bank.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(BUILD)/signoff/ci-function-bank)
@@ -312,7 +333,7 @@ ci-early-bank: ci-flow
 	@$(call ci_result,early-bank,$(SIGNOFF) run signoff/itp_bank.toml --early $(BANK)/stitched.odb --out $(BUILD)/signoff/ci-early-bank)
 
 ci-early-top: ci-flow
-	@$(call ci_result,early-top,$(SIGNOFF) run signoff/musette_itp.toml --early $(TOP)/stitched.odb --out $(BUILD)/signoff/ci-early-top)
+	@$(call ci_result,early-top,$(SIGNOFF) run signoff/musette_itp.toml -D bank_views=$(BANK)/abstract --early $(TOP)/stitched.odb --out $(BUILD)/signoff/ci-early-top)
 
 ci-floorplan: ci-flow
 	@$(call ci_result,floorplan,$(MAKE) --no-print-directory check-floorplan)

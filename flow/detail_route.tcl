@@ -1,4 +1,4 @@
-# Bank detailed route, antennas and filler
+# Detailed route, antennas and filler
 source $::env(FLOW_DIR)/platform.tcl
 read_db $::env(IN_DB)
 set_flow_dont_use
@@ -6,7 +6,10 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_flow_rc
 set reports $::env(REPORT_DIR)
-set_routing_layers -signal M2-M6 -clock M4-M6
+
+# The bank routes up to M6 and the top up to M7
+set top_layer [expr {[info exists ::env(TOP_ROUTING_LAYER)] ? $::env(TOP_ROUTING_LAYER) : "M6"}]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # Route
 # The router stops after ten passes. In R7 it reached two markers by its

@@ -1,4 +1,4 @@
-# Bank ECO on the routed database: last setup, hold and slew misses
+# ECO on the routed database: last setup, hold and slew misses
 # A round runs only when the extracted timing misses at either corner, and
 # then routes just the nets that it touched. Extraction drops the router's
 # patches from the session's database, so a clean database is copied as it
@@ -9,7 +9,10 @@ set_flow_dont_use
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_flow_rc
-set_routing_layers -signal M2-M6 -clock M4-M6
+
+# The bank routes up to M6 and the top up to M7
+set top_layer [expr {[info exists ::env(TOP_ROUTING_LAYER)] ? $::env(TOP_ROUTING_LAYER) : "M6"}]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set reports $::env(REPORT_DIR)
 set block [ord::get_db_block]
 

@@ -1,4 +1,4 @@
-# Bank final database, DEF, netlist, parasitics and reports
+# Final database, DEF, netlist, parasitics and reports
 source $::env(FLOW_DIR)/platform.tcl
 read_db $::env(IN_DB)
 set ::clock_tree_built 1

@@ -96,24 +96,11 @@ b-exposure-top: $(TOP)/placed.odb $(BANK_ABSTRACT_LIB_FAST)
 	@cat $(TOP)/reports/b_exposure.txt
 
 # Bank views for the clock tree and routing
-# Until the bank's routed views exist, the early abstract is shifted by the
-# insertion delay of the bank's first clock tree on the current placement
-# (mean register arrival at SS and FF; a stock tree gave 404 and 208 ps).
-# Routed views carry their own insertion: point TOP_BANK_LIB_* at them and
-# the shift is not used.
-BANK_INSERTION_SLOW_PS := 348
-BANK_INSERTION_FAST_PS := 182
-TOP_BANK_LIB_SLOW ?= $(TOP)/views/itp_bank_slow.lib
-TOP_BANK_LIB_FAST ?= $(TOP)/views/itp_bank_fast.lib
+# From the tree on, the top is timed on the routed bank's views, which carry
+# the bank's own clock insertion.
+TOP_BANK_LIB_SLOW ?= $(BANK_VIEWS)/itp_bank_slow.lib
+TOP_BANK_LIB_FAST ?= $(BANK_VIEWS)/itp_bank_fast.lib
 TOP_BANK_VIEWS := $(TOP_BANK_LIB_SLOW) $(TOP_BANK_LIB_FAST)
-
-$(eval $(call inputs_rule,$(TOP)/views.inputs,$(BANK_ABSTRACT_LIB_SLOW) $(BANK_ABSTRACT_LIB_FAST),flow/top/bank_view.py,$(BANK_INSERTION_SLOW_PS) $(BANK_INSERTION_FAST_PS)))
-$(TOP)/views/itp_bank_slow.lib: $(TOP)/views.inputs
-	mkdir -p $(@D)
-	$(PYTHON) flow/top/bank_view.py $(BANK_ABSTRACT_LIB_SLOW) $@ $(BANK_INSERTION_SLOW_PS)
-$(TOP)/views/itp_bank_fast.lib: $(TOP)/views.inputs
-	mkdir -p $(@D)
-	$(PYTHON) flow/top/bank_view.py $(BANK_ABSTRACT_LIB_FAST) $@ $(BANK_INSERTION_FAST_PS)
 
 # Clock tree and routing stages, repaired at both corners
 TOP_HOLD_MARGIN := 10
@@ -145,8 +132,25 @@ $(TOP)/reports/grt_gate.txt: $(TOP)/grt.odb
 	  echo "FAIL grt gate: $$(cat $@)"; rm $@; exit 1; fi
 	@cat $@
 
-$(eval $(call top_stage,route,$(TOP)/grt.odb $(TOP)/reports/grt_gate.txt,flow/top/route.tcl,,\
-  IN_DB=$(TOP)/grt.odb OUT_SPEF=$(TOP)/route.spef REPORT_DIR=$(TOP)/reports))
+# Detailed route, ECO on the extracted database, and the final database with
+# its netlist, DEF and parasitics, on the same scripts as the bank's
+TOP_BACK_ENV = $(TOP_CORNER_ENV) SDC_FILE=$(TOP_SDC) REPORT_DIR=$(TOP)/reports TOP_ROUTING_LAYER=M7
+$(eval $(call top_stage,routed,$(TOP)/grt.odb $(TOP)/reports/grt_gate.txt $(TOP_BANK_VIEWS),flow/detail_route.tcl,,\
+  IN_DB=$(TOP)/grt.odb $(TOP_BACK_ENV)))
+$(eval $(call top_stage,eco,$(TOP)/routed.odb $(TOP_BANK_VIEWS),flow/eco.tcl,SLEW_MARGIN=$(TOP_SLEW_MARGIN),\
+  IN_DB=$(TOP)/routed.odb $(TOP_BACK_ENV) SLEW_MARGIN=$(TOP_SLEW_MARGIN)))
+$(eval $(call top_stage,final,$(TOP)/eco.odb $(TOP_BANK_VIEWS),flow/final.tcl,,\
+  IN_DB=$(TOP)/eco.odb $(TOP_BACK_ENV) OUT_DIR=$(TOP)))
+
+# GDS with the bank's own GDS merged in
+$(TOP)/final.gds: $(TOP)/final.odb $(BANK)/final.gds
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(TOP)/final.lyt --lef-files $(STREAM_LEFS) $(BANK_ABSTRACT_LEF) --reference-dir $(TOP)
+	GDS_ALLOW_EMPTY=fakeram7_128x64 klayout -zz -rd design_name=musette_itp -rd in_def=$(TOP)/final.def \
+	  -rd in_files="$(STREAM_GDS) $(BANK)/final.gds" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP)/final.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/gds.log 2>&1 \
+	  || { tail -20 $(TOP)/gds.log; rm -f $@; exit 1; }
+	@grep -E "ERROR|WARN" $(TOP)/gds.log | head -5 || true
 
 # Stage reports, one session a corner
 # Arguments: stage name and the parasitics of the stage.
@@ -163,13 +167,30 @@ $(TOP)/reports/$(1)_report.txt: $(TOP)/$(1).odb flow/top/report.tcl flow/top/flo
 endef
 $(eval $(call top_report,cts,placement))
 $(eval $(call top_report,grt,global_routing))
-$(eval $(call top_report,route,$(TOP)/route.spef))
+$(eval $(call top_report,final,$(TOP)/final_slow.spef))
 
-.PHONY: cts-top grt-top route-top
+.PHONY: cts-top grt-top route-top gds-top
 cts-top: $(TOP)/reports/cts_report.txt
 	@cat $<
 grt-top: $(TOP)/reports/grt_report.txt $(TOP)/reports/grt_gate.txt
 	@cat $^
-route-top: $(TOP)/reports/route_report.txt
-	@grep -E "violations|Number of" $(TOP)/route.log | tail -3
-	@cat $<
+route-top: $(TOP)/routed.odb
+	@grep -E "Number of violations" $(TOP)/routed.log | tail -3
+gds-top: $(TOP)/final.gds $(TOP)/reports/final_report.txt
+	@cat $(TOP)/reports/final_report.txt
+
+# Hand-off views of the top: LEF abstract and Liberty at each corner, each
+# corner in a session of its own, with the netlist, parasitics, GDS and SDC
+TOP_HANDOFF := $(TOP)/views
+$(eval $(call inputs_rule,$(TOP)/views.inputs,$(TOP)/final.odb $(TOP)/final.gds $(BANK_VIEWS)/itp_bank.lef,flow/abstract.tcl $(PLATFORM_SCRIPT) $(TOP_SDC),$(FLOW_VT) $(VIEW_CORNERS)))
+$(TOP_HANDOFF)/musette_itp.lef: $(TOP)/views.inputs
+	rm -rf $(TOP_HANDOFF); mkdir -p $(TOP_HANDOFF)
+	for corner in $(VIEW_CORNERS); do \
+	  $(FLOW_ENV) BLOCK_LEFS=$(BANK_VIEWS)/itp_bank.lef BLOCK_LIBS_$${corner^^}=$(BANK_VIEWS)/itp_bank_$$corner.lib \
+	    FLOW_CORNERS=$$corner IN_DB=$(TOP)/final.odb SPEF=$(TOP)/final_$$corner.spef CLOCK_TREE_BUILT=1 \
+	    SDC_FILE=$(TOP_SDC) OUT_DIR=$(TOP_HANDOFF) \
+	    $(run_openroad) flow/abstract.tcl > $(TOP)/views_$$corner.log 2>&1 \
+	    || { grep -E "ERROR|Error" $(TOP)/views_$$corner.log | head; exit 1; }; \
+	done
+	cp $(TOP)/final.v $(TOP)/final_slow.spef $(TOP)/final_fast.spef $(TOP)/final_typical.spef $(TOP)/final.gds $(TOP_SDC) $(TOP_HANDOFF)/
+views-top: $(TOP_HANDOFF)/musette_itp.lef

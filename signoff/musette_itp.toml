@@ -1,5 +1,9 @@
-include = "signoff/musette_itp.limits.toml"
+include = ["signoff/musette_itp.limits.toml", "signoff/musette_itp.bumps.toml"]
 design = "design.json"
+
+# The routed bank's views; CI runs on the placed bank's abstract
+[vars]
+bank_views = "build/itp_bank/views"
 
 # axi_clk is clk divided by 2 outside the block, in phase with it
 related_clocks = [["clk", "axi_clk"]]
@@ -29,9 +33,9 @@ load_ff = 2
 # Partitions and memories
 [[macro]]
 name = "itp_bank"
-lef = "build/itp_bank/abstract/itp_bank.lef"
+lef = "$bank_views/itp_bank.lef"
 gds = "build/itp_bank/final.gds"
-lib = { slow = "build/itp_bank/abstract/itp_bank_slow.lib", fast = "build/itp_bank/abstract/itp_bank_fast.lib", typical = "build/itp_bank/abstract/itp_bank_typical.lib" }
+lib = { slow = "$bank_views/itp_bank_slow.lib", fast = "$bank_views/itp_bank_fast.lib", typical = "$bank_views/itp_bank_typical.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"
@@ -55,3 +59,8 @@ reason = "scan flops are swapped in after floorplan and stitched by location aft
 [power]
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# Bump array, written by the power grid stage
+[[rebuilt]]
+committed = "signoff/musette_itp.bumps.toml"
+built = "build/musette_itp/reports/power_sources.toml"

@@ -4,6 +4,9 @@
 source $::env(FLOW_DIR)/platform.tcl
 read_db $::env(IN_DB)
 set_flow_dont_use
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
 set_flow_rc
 if {[info exists ::env(SPEF_SLOW)]} {

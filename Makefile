@@ -237,6 +237,7 @@ FORCE:
 
 # Fragments of other parts of the project
 -include $(wildcard flow/*.mk tests/bench.mk protocol/model.mk)
+include tests/scan.mk
 
 # Four-state simulation after reset (Icarus)
 FOUR_STATE := $(BUILD)/four_state

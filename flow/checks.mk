@@ -1,0 +1,79 @@
+# Flat timing, cell shares and the B count on the final databases of both levels
+.PHONY: flat-timing flat-timing-bad cell-share cell-share-bad
+.PHONY: b-exposure-final b-exposure-final-bank b-exposure-final-top
+
+CHECKS := $(BUILD)/checks
+
+# Final views of both levels
+# The SPEF paths name their corner as {corner}.
+FINAL_BANK_DB ?= $(BANK)/final.odb
+FINAL_BANK_NETLIST ?= $(BANK)/final.v
+FINAL_BANK_SPEF ?= $(BANK)/final_{corner}.spef
+FINAL_BANK_LIB_SLOW ?= $(TOP_BANK_LIB_SLOW)
+FINAL_BANK_LIB_FAST ?= $(TOP_BANK_LIB_FAST)
+FINAL_TOP_DB ?= $(TOP)/final.odb
+FINAL_TOP_NETLIST ?= $(TOP)/final.v
+FINAL_TOP_SPEF ?= $(TOP)/final_{corner}.spef
+FINAL_TOP_SDC ?= constraints/musette_itp.sdc
+
+# Flat timing: func and shift at both corners, two sessions of two threads
+FLAT_TIMING = $(FLOW_ENV) $(PYTHON) flow/checks/flat_timing.py --bank-netlist $(FINAL_BANK_NETLIST) \
+  --top-netlist $(FINAL_TOP_NETLIST) --bank-spef '$(FINAL_BANK_SPEF)' --top-spef '$(FINAL_TOP_SPEF)' \
+  --jobs 2 --threads 2
+
+flat-timing:
+	$(FLAT_TIMING) --sdc $(FINAL_TOP_SDC) --out $(CHECKS)/flat_timing
+
+# Must fail on margins 400 ps short and one bank's tree slowed
+flat-timing-bad:
+	@mkdir -p $(CHECKS)
+	! $(FLAT_TIMING) --sdc tests/cases/checks/flat_timing_tight.sdc --out $(CHECKS)/flat_timing_bad \
+	  --modes func --corners slow > $(CHECKS)/flat_timing_bad.log 2>&1
+	grep -q "^FAIL flat.setup.func.slow" $(CHECKS)/flat_timing_bad/summary.txt
+	grep -q "^FAIL flat.hold.func.slow" $(CHECKS)/flat_timing_bad/summary.txt
+	grep -q "^FAIL flat.skew.func.slow.clk" $(CHECKS)/flat_timing_bad/summary.txt
+	@echo "flat-timing-bad: the short margins and the slow bank tree were found"
+
+# SLVT and hold-buffer shares
+CELL_SHARE = $(OPENROAD) -python -exit flow/checks/cell_share.py
+
+cell-share:
+	@mkdir -p $(CHECKS)
+	$(CELL_SHARE) --bank $(FINAL_BANK_DB) --top $(FINAL_TOP_DB) --summary $(CHECKS)/cell_share.txt
+
+# Must fail on a bank with half its cells in SLVT and extra hold buffers
+cell-share-bad:
+	@mkdir -p $(CHECKS)/cell_share_bad
+	$(OPENROAD) -python -exit tests/cases/checks/cell_share_bad.py --in-db $(FINAL_BANK_DB) \
+	  --out-db $(CHECKS)/cell_share_bad/itp_bank.odb > $(CHECKS)/cell_share_bad/make.log 2>&1 \
+	  || { tail -5 $(CHECKS)/cell_share_bad/make.log; exit 1; }
+	! $(CELL_SHARE) --bank $(CHECKS)/cell_share_bad/itp_bank.odb --top $(FINAL_TOP_DB) \
+	  --summary $(CHECKS)/cell_share_bad/summary.txt > $(CHECKS)/cell_share_bad/check.log 2>&1
+	grep -q "^FAIL cell_share.itp_bank.slvt" $(CHECKS)/cell_share_bad/summary.txt
+	grep -q "^FAIL cell_share.itp_bank.hold_buffers" $(CHECKS)/cell_share_bad/summary.txt
+	@echo "cell-share-bad: the SLVT swap and the extra hold buffers were found"
+
+# Instances that the B rules would touch, on extracted parasitics
+b-exposure-final-bank:
+	@mkdir -p $(CHECKS)
+	$(FLOW_ENV) FLOW_CORNERS="slow fast" IN_DB=$(FINAL_BANK_DB) CLOCK_TREE_BUILT=1 \
+	  SPEF_SLOW=$(subst {corner},slow,$(FINAL_BANK_SPEF)) SPEF_FAST=$(subst {corner},fast,$(FINAL_BANK_SPEF)) \
+	  SDC_FILE=$(BANK_SDC) LIMIT_PCT=$(B_EXPOSURE_LIMIT_PCT) REPORT=$(CHECKS)/b_exposure_itp_bank.txt \
+	  $(run_openroad) flow/b_exposure.tcl > $(CHECKS)/b_exposure_itp_bank.log 2>&1 \
+	  || { tail -5 $(CHECKS)/b_exposure_itp_bank.log; exit 1; }
+	@cat $(CHECKS)/b_exposure_itp_bank.txt
+
+b-exposure-final-top:
+	@mkdir -p $(CHECKS)
+	$(FLOW_ENV) FLOW_CORNERS="slow fast" BLOCK_LIBS_SLOW=$(FINAL_BANK_LIB_SLOW) BLOCK_LIBS_FAST=$(FINAL_BANK_LIB_FAST) \
+	  IN_DB=$(FINAL_TOP_DB) CLOCK_TREE_BUILT=1 \
+	  SPEF_SLOW=$(subst {corner},slow,$(FINAL_TOP_SPEF)) SPEF_FAST=$(subst {corner},fast,$(FINAL_TOP_SPEF)) \
+	  SDC_FILE=$(FINAL_TOP_SDC) LIMIT_PCT=$(B_EXPOSURE_LIMIT_PCT) REPORT=$(CHECKS)/b_exposure_musette_itp.txt \
+	  $(run_openroad) flow/b_exposure.tcl > $(CHECKS)/b_exposure_musette_itp.log 2>&1 \
+	  || { tail -5 $(CHECKS)/b_exposure_musette_itp.log; exit 1; }
+	@cat $(CHECKS)/b_exposure_musette_itp.txt
+
+# One level after the other, to stay within the thread count
+b-exposure-final:
+	$(MAKE) --no-print-directory b-exposure-final-bank
+	$(MAKE) --no-print-directory b-exposure-final-top

@@ -475,16 +475,26 @@ module itp_bank
     );
   end
 
+  // Checks from the first reset on
+  // Simulation may start the registers in any state, and the checks wait for
+  // the reset to act.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The top holds every beat until itp_ready, which follows the walk
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (init_done || !(in_lk_valid || in_tr_valid || in_rp_valid));
     end
   end
 
   // Repair meets live lookups no further behind the newest ID than stated above
   always_ff @(posedge gated_clk) begin
-    if (rst_n && in_rp_valid) begin
+    if (rst_n && reset_seen && in_rp_valid) begin
       assert (!b3_valid || (in_id_newest == b3_id));
       assert (!b4_valid || (id_t'(in_id_newest - b4_id) <= id_t'(1)));
       assert (!b5_valid || (id_t'(in_id_newest - b5_id) <= id_t'(2)));

@@ -79,9 +79,19 @@ module itp_bank_arbiter
   assign tagged_wdata.payload.conf = head.conf;
   assign tagged_wdata.payload.tag = head.tag;
 
+  // Checks from the first reset on
+  // Simulation may start the registers in any state, and the checks wait for
+  // the reset to act.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The top sends no beat until itp_ready, which follows the walk
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(walking && (history_read || tagged_read || queue_nonempty)));
     end
   end

@@ -156,9 +156,19 @@ module itp_privilege_hold
     current_q <= written | (current_q & {ENTRIES{rst_n & ~change}});
   end
 
+  // Checks from the first reset on
+  // Simulation may start the registers in any state, and the checks wait for
+  // the reset to act.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A hold ends at its eighth lookup
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (state_q.count <= 4'(HOLD_LOOKUPS));
       assert (!state_q.hold || state_q.count < 4'(HOLD_LOOKUPS));
     end
@@ -166,7 +176,7 @@ module itp_privilege_hold
 
   // A current checkpoint holds the level in force
   always_ff @(posedge clk) begin
-    if (rst_n && repair_valid && current_q[repair_id]) begin
+    if (rst_n && reset_seen && repair_valid && current_q[repair_id]) begin
       assert (checkpoint.level == state_q.level);
     end
   end

@@ -78,9 +78,19 @@ module itp_result_merge
 
   assign hit_seen = fe_rsp_hit;
 
+  // Checks from the first reset on
+  // Simulation may start the registers in any state, and the checks wait for
+  // the reset to act.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // One bank answers per cycle
   always_ff @(posedge clk) begin
-    if (banks_live) begin
+    if (banks_live && reset_seen) begin
       assert ((rs_valid & (rs_valid - 1'b1)) == '0);
     end
   end

@@ -157,9 +157,19 @@ module itp_shb
     end
   end
 
+  // Checks from the first reset on
+  // Simulation may start the registers in any state, and the checks wait for
+  // the reset to act.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A write survives a repair only when no stored entry is younger than it
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(write_valid && full));
       assert (!(write_valid && (|drop)));
       assert (full == (&valid));

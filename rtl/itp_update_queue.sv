@@ -117,9 +117,19 @@ module itp_update_queue
     end
   end
 
+  // Checks from the first reset on
+  // Simulation may start the registers in any state, and the checks wait for
+  // the reset to act.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Lookups take the ports back below the threshold, so the queue peaks at one past it
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (count <= POINTER_WIDTH'(QUEUE_THRESHOLD + 1));
       assert (!(drain && !nonempty));
     end

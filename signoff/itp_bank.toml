@@ -25,6 +25,12 @@ output_ns = [0.0, 0.700]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2
 
+# Unread address bits
+[[allow]]
+what = "unread_input"
+names = ["lk_pc[0]", "lk_pc[1]", "lk_pc[2]", "lk_pc[3]", "tr_pc[0]", "tr_pc[1]", "tr_pc[2]", "tr_pc[3]"]
+reason = "the partition interface carries the whole branch address, while the bank's key, index and tag hashes use bits 46 to 4; bits 3 to 1 enter only the bank select at the top, and bit 0 nothing"
+
 # Memories
 [[macro]]
 name = "fakeram7_128x64"

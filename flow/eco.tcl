@@ -37,8 +37,11 @@ proc misses {} {
   return [expr {$setup < 0 || $hold < 0 || $slew > 0}]
 }
 
+# file copy keeps the input's date, which would leave the copy older than its
+# stamp and the stage out of date for make.
 if {![misses]} {
   file copy -force $::env(IN_DB) $::env(OUT_DB)
+  file mtime $::env(OUT_DB) [clock seconds]
   exit
 }
 

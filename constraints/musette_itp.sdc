@@ -101,11 +101,13 @@ set_input_delay {*}$outside -max 590 [get_ports pv_*]
 set_input_delay {*}$outside -min 0 [get_ports pv_*]
 
 # Scan, south edge
-# The scan ports run from the channel mouths to the chain ends inside the
-# partitions, so they get the repair budget of the same edge in every mode.
-set_input_delay {*}$outside -max 600 [get_ports {scan_en scan_in*}]
+# The specification gives the scan ports no budget, so they get the 470 ps of
+# every such port. They are timed in the functional mode too, since the scan
+# flops' SI arcs hold whatever SE is, and each of them runs from the south
+# edge to a chain end inside a partition or on the far side of the spine.
+set_input_delay {*}$outside -max 470 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside -max 600 [get_ports scan_out*]
+set_output_delay {*}$outside -max 470 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # AXI4-Lite, east edge

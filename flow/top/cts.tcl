@@ -41,9 +41,10 @@ proc instance_of {pin} {
 
 # Buffer the given loads of a net at a place and return the buffer's output net
 # insert_buffer appends a number to both names, so the net is found from a load.
+# Nets and buffers get different names, which a netlist needs.
 proc buffer_loads {net pins cell x y name} {
   insert_buffer -buffer_cell $cell -net $net -load_pins $pins \
-    -location [list $x $y] -buffer_name $name -net_name $name
+    -location [list $x $y] -buffer_name $name -net_name ${name}_net
   return [get_nets -of_objects [lindex $pins 0]]
 }
 
@@ -214,7 +215,7 @@ proc pad_input {buffer name count} {
     set location [$inst getLocation]
     insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
       -location [list [microns [lindex $location 0]] [microns [lindex $location 1]]] \
-      -buffer_name $name -net_name $name
+      -buffer_name $name -net_name ${name}_net
   }
 }
 
@@ -372,7 +373,7 @@ foreach name [dict keys $port_clock_pins] {
     for {set i 0} {$i < [pads_for [expr {-$off}] $step]} {incr i} {
       insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
         -location [list [microns [lindex $location 0]] [microns [lindex $location 1]]] \
-        -buffer_name clk_pad_port -net_name clk_pad_port
+        -buffer_name clk_pad_port -net_name clk_pad_port_net
     }
     incr delayed
   } elseif {$off > $port_window} {
@@ -438,7 +439,7 @@ foreach {name slack} $late_ends {
   for {set i 0} {$i < $count} {incr i} {
     insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
       -location [list [microns [lindex $location 0]] [microns [lindex $location 1]]] \
-      -buffer_name clk_pad_skew -net_name clk_pad_skew
+      -buffer_name clk_pad_skew -net_name clk_pad_skew_net
   }
   incr skewed
 }

@@ -29,13 +29,18 @@ set bank_master [$db findMaster itp_bank]
 set bank_w [$bank_master getWidth]
 set bank_h [$bank_master getHeight]
 
-# The edge margin is 15 rows and 75 sites (4.05 um), so it sits on both grids.
+# The edge margin is 15 rows (4.05 um). Banks stand on a 0.432 um grid in x,
+# eight sites and nine M5 tracks, so that their M5 pins lie on the top's
+# tracks: off the grid, the router found no access point for the clock pins
+# of four banks (run R10).
 set margin [expr {15 * $row_h}]
+set bank_grid [expr {8 * $site_w}]
+set margin_x [snap $margin $bank_grid]
 set channel [snap [um 10] $site_w]
 set spine [snap [um 45] $row_h]
 set east_strip [snap [um 22] $site_w]
-set pitch_x [snap [expr {$bank_w + $channel}] $site_w]
-set row_end [expr {$margin + 3 * $pitch_x + $bank_w}]
+set pitch_x [snap [expr {$bank_w + $channel}] $bank_grid]
+set row_end [expr {$margin_x + 3 * $pitch_x + $bank_w}]
 set die_w [snap [expr {$row_end + $east_strip}] $site_w]
 set south_y $margin
 set north_y [expr {$south_y + [snap [expr {$bank_h + $spine}] $row_h]}]
@@ -66,7 +71,7 @@ foreach inst [$block getInsts] {
     error "bank instance [$inst getName] has no index"
   }
   set column [expr {$index / 2}]
-  set x [expr {$margin + $column * $pitch_x}]
+  set x [expr {$margin_x + $column * $pitch_x}]
   if {$index % 2 == 0} {
     $inst setOrient R0
     $inst setLocation $x $south_y

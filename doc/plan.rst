@@ -285,7 +285,13 @@ each ``axi_clk`` cycle, so that a command acts once.
 
 Each bank has its own clock gate (ASAP7 ``ICGx1``, test enable on
 ``scan_en``), enabled from registered state when the bank has a lookup,
-training, repair or queued write in flight.
+training, repair or queued write in flight, and while ``rst_n`` is low. The
+gate's clock is the earliest in the bank, and ``rst_n`` arrives with the
+700 ps budget of every bank input, so ``rst_n`` joins the other terms in the
+last gate before the enable. The RTL keeps the other terms on a net of their
+own for that, and the clock tree stage stops if ``rst_n`` is more than two
+gates from the enable (run R7 missed the gate's setup by 160 ps with it
+three gates deep).
 
 Resets
 ------
@@ -310,6 +316,15 @@ Each bank has six chains, and the top has three on ``clk`` and one on
 the channel mouths. In mode ``shift`` both clock ports run at 100 MHz with
 ``scan_en`` held at 1.
 
+The specification gives the scan ports no budget, so they get the 470 ps of
+every such port. They are timed in mode ``func`` too, because the ``SDFH``
+flops' ``SI`` arcs hold whatever ``SE`` is. The flow times ``scan_en`` with
+the functional clocks and leaves it free, so that shift paths get hold
+repair, and gives it eight capture cycles for setup, since it changes only
+between shift and capture, while its hold stays at the launch edge. The scan
+shift bench asserts that ``scan_en`` holds for at least 16 ``clk`` cycles
+after each change.
+
 Floorplan
 ---------
 
@@ -319,17 +334,17 @@ Floorplan
 
    * - Level
      - First estimate
-     - From synthesis (run R9)
+     - From synthesis (run R11)
      - Notes
    * - ``itp_bank``
      - 130 x 65 um, 2:1
-     - 134.5 x 69.1 um, 1.95:1
+     - 134.0 x 68.9 um, 1.95:1
      - 52% utilization (cells, taps and SRAMs over the core) on M1 to M6,
-       53.7% once placed and repaired
+       about 55% once routed
    * - ``musette_itp``
      - 576 x 183 um, 3.1:1
-     - 594.1 x 191.4 um, 3.10:1
-     - two rows of four partitions, spine 45.1 um, channels 10.0 um, M1 to
+     - 593.2 x 190.9 um, 3.11:1
+     - two rows of four partitions, spine 45.1 um, channels 10.26 um, M1 to
        M7 for signals, M8 and M9 for power only
 
 Bank
@@ -339,16 +354,19 @@ The first estimate puts about 19,000 cells of 0.135 um2 on average, 2,560 um2,
 next to 1,806 um2 of SRAM (five macros of 361 um2). At 52% that needs
 8,400 um2, so 130 x 65 um. The floorplan script sizes the core from the
 synthesized netlist, counting each flop at the size of its scan twin, since
-the scan swap follows. At depth 11 that is 2,874 um2 of cells and 1,806 um2
-of SRAM, and with taps at 52% the core is 134.5 x 67.5 um. The die adds
-1.08 um above the core for the ports and 0.54 um below it for the lowest rail,
-134.5 x 69.1 um.
+the scan swap follows. At depth 11 that is 2,838 um2 of cells and 1,806 um2
+of SRAM (run R11), and with taps at 52% the core is 134.0 x 67.2 um. The die
+adds 1.08 um above the core for the ports and 0.54 um below it for the lowest
+rail, 134.0 x 68.9 um.
 
 The ports run along the north edge, which faces the spine, with the input and
 result registers just inside it. The four tagged SRAMs form a 2 x 2 block
 against the far edge, the west pair mirrored (MY) and the east pair R0, so all
 four pin edges face one central channel that holds the compare and way select.
-The history SRAM sits beside that block with its pins facing the SHB and the
+The two rows of the block stand four cell rows (1.08 um) apart under a
+placement blockage: stacked without a gap in run R7, the upper pair's lowest
+pin lay too close to the lower pair's M4 obstruction, and routing kept two
+spacing markers there. The history SRAM sits beside that block with its pins facing the SHB and the
 hash logic. Macros are placed only R0 or MY, so their M4 pins stay on a
 vertical edge.
 
@@ -359,12 +377,14 @@ Four banks and three channels of 10 um make each row 550 um long at the first
 estimate. The rows start at the west edge and end 22 um short of the east
 edge, which gives a die width of 576 um with the margins. The height is two
 banks and the 45 um spine, 175 um, and 183 um with the margins, so the aspect
-ratio is 3.1:1. The floorplan script derives the die from the bank's abstract:
-with the 134.5 um bank each row is 568.0 um. A margin of 4.05 um, on the row
-and site grids, on the west, south and north edges, and the 22.0 um east strip
-make the die 594.1 x 191.4 um. The south
-row is placed R0 and the north row MX, so every partition faces the spine with
-its port edge.
+ratio is 3.1:1. The floorplan script derives the die from the bank's abstract.
+Banks stand on a 0.432 um grid in x, eight sites and nine M5 tracks, so that
+their M5 pins lie on the top's tracks (off it, the router found no access
+point for four banks' clock pins in run R10). With the 134.0 um bank and
+channels of 10.26 um each row is 569.5 um. A west margin of 4.32 um, south
+and north margins of 4.05 um (15 rows) and the 22 um east strip make the die
+593.2 x 190.9 um. The south row is placed R0 and the north row MX, so every
+partition faces the spine with its port edge.
 
 Wiring sets the spine's width, not cell area. The top's 1,660 um2 of cells
 would fit a strip 3 um wide along the 568 um of a row. About 430 wires run the
@@ -375,8 +395,8 @@ position the 310 port wires of two facing banks turn into it. M4 and M6 give
 the rest of the 45 um. The channels carry only south-edge pins to the spine:
 training and repair, about 110 wires, in the middle channel, and each bank
 pair's scan ports in the outer ones. M3 and M5 give 48 vertical tracks per um
-together, so 10 um carries them with room and keeps within the 12 um limit. The fetch interface and the response register sit
-at the west end of the spine, the ID tables and the training and repair
+together, so 10 um carries them with room and keeps within the 12 um limit.
+The fetch interface and the response register sit at the west end of the spine, the ID tables and the training and repair
 registers at its middle, and the broadcast and merge buffers follow the spine
 past each partition pair. Training and repair pins sit at the mouths of the
 south row's middle channels. The east strip holds the AXI slave and the
@@ -404,3 +424,10 @@ databases with at most 3% of each level's instances added, resized or moved.
 From the first placed pass on, the flow counts the instances that B would
 touch (hold endpoints within 5 ps of failing, nets between 120 and 160 ps of
 transition) and the A flow's margins keep that count under 2% of each level.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``5ee56f8``, after the first whole sign-off run
+of the bank. From then on a change of the RTL needs a reason from a report, a
+review finding or a failing test, and its commit gives that reason.

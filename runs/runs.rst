@@ -164,3 +164,30 @@ this table.
      - not routed
      - not run
      - 594.1 x 191.4 um, 68%
+   * - R10
+     - ``itp_bank``
+     - GDS, views and a whole ``signoff`` run
+     - +9.3
+     - 0
+     - +13.3 (FF)
+     - 0
+     - 0 (13,062 stock markers)
+     - 133.6 x 68.9 um, 55.2%, 812 hold buffers (1.9% of cell area)
+   * - R10
+     - ``musette_itp``
+     - global route, then detailed route stopped in pin access
+     - -2.3
+     - 
+     - 
+     - 0
+     - not run
+     - 590.6 x 190.9 um, 68%
+   * - S2
+     - both
+     - ``signoff`` function checks on the frozen RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench passed (16 of 16 items); coverage 100% of lines and branches; mutants 28 of 30 and 19 of 20 (top run)

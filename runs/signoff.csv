@@ -1,0 +1,18 @@
+name,figure,value
+itp_bank,bench_cycles,1932
+itp_bank,bench_lookup_rate_pct,100
+itp_bank,bench_train_rate_pct,100
+itp_bank,bench_window_end_ns,2148
+itp_bank,bench_window_start_ns,266
+itp_bank,cell_area_um2,3139.23
+itp_bank,core_area_um2,9010.7
+itp_bank,die_area_um2,9227.83
+itp_bank,excepted_endpoints,0
+itp_bank,exceptions,2
+itp_bank,hold_slack_ns,0.012606
+itp_bank,period_ns,1.176
+itp_bank,power_mw,27.9262
+itp_bank,setup_slack_ns,0.005258
+itp_bank,synth_cells,19190
+itp_bank,timed_endpoints,14306
+itp_bank,wire_length_um,153850

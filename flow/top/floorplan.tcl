@@ -49,11 +49,15 @@ set spine_hi $north_y
 set die_h [expr {$north_y + $bank_h + $margin}]
 
 # The core stands two rows and ten sites inside the die, so that the edge
-# rails get their vias and the banks stay on the row grid.
+# rails get their vias and the banks stay on the row grid. On the south edge
+# it stands six rows in, so that the M5 pins there can turn before the first
+# rail: every rail has a via stack up to each M7 strap, and in run R11 eight
+# pins under a strap found no way past the lowest one.
 set inset [expr {2 * $row_h}]
+set south_inset [expr {6 * $row_h}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [ord::dbu_to_microns $die_w] [ord::dbu_to_microns $die_h]] \
-  -core_area [list [ord::dbu_to_microns $inset] [ord::dbu_to_microns $inset] \
+  -core_area [list [ord::dbu_to_microns $inset] [ord::dbu_to_microns $south_inset] \
     [ord::dbu_to_microns [expr {$die_w - $inset}]] [ord::dbu_to_microns [expr {$die_h - $inset}]]]
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -1,8 +1,9 @@
-# ECO on the routed database: last setup, hold and slew misses
-# A round runs only when the extracted timing misses at either corner, and
-# then routes just the nets that it touched. Extraction drops the router's
-# patches from the session's database, so a clean database is copied as it
-# was read, and an edited one is written before the extraction that checks it.
+# ECO on the routed database: router markers, then setup, hold and slew misses
+# A timing round runs only when the extracted timing misses at either corner,
+# and then routes just the nets that it touched. Extraction drops the
+# router's patches from the session's database, so a clean database is copied
+# as it was read, and an edited one is written before the extraction that
+# checks it.
 source $::env(FLOW_DIR)/platform.tcl
 read_db $::env(IN_DB)
 set_flow_dont_use
@@ -15,6 +16,44 @@ set top_layer [expr {[info exists ::env(TOP_ROUTING_LAYER)] ? $::env(TOP_ROUTING
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set reports $::env(REPORT_DIR)
 set block [ord::get_db_block]
+
+# Router markers
+# The wires of every signal net in a marker that the routing stage left are
+# taken out and routed again in their guides.
+set marker_nets {}
+set routing_report $reports/detail_route_drc.rpt
+if {![file exists $routing_report]} {
+  error "eco: no marker report from the routing stage, $routing_report"
+}
+set report_file [open $routing_report]
+foreach line [split [read $report_file] "\n"] {
+  if {![regexp {srcs:(.*)} $line -> sources]} {
+    continue
+  }
+  foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: marker net $name is not in the database"
+    }
+    if {![$net isSpecial] && $name ni $marker_nets} {
+      lappend marker_nets $name
+    }
+  }
+}
+close $report_file
+set edited 0
+if {[llength $marker_nets]} {
+  foreach name $marker_nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  detailed_route -output_drc $reports/eco_markers_drc.rpt -droute_end_iter 10 -verbose 1
+  puts "eco: [llength $marker_nets] nets in markers routed again"
+  write_db $::env(OUT_DB)
+  set edited 1
+}
 
 # Extracted parasitics at both corners
 define_process_corner -ext_model_index 0 typical
@@ -40,8 +79,10 @@ proc misses {} {
 # file copy keeps the input's date, which would leave the copy older than its
 # stamp and the stage out of date for make.
 if {![misses]} {
-  file copy -force $::env(IN_DB) $::env(OUT_DB)
-  file mtime $::env(OUT_DB) [clock seconds]
+  if {!$edited} {
+    file copy -force $::env(IN_DB) $::env(OUT_DB)
+    file mtime $::env(OUT_DB) [clock seconds]
+  }
   exit
 }
 

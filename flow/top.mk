@@ -186,7 +186,7 @@ $(eval $(call inputs_rule,$(TOP)/views.inputs,$(TOP)/final.odb $(TOP)/final.gds 
 $(TOP_HANDOFF)/musette_itp.lef: $(TOP)/views.inputs
 	rm -rf $(TOP_HANDOFF); mkdir -p $(TOP_HANDOFF)
 	for corner in $(VIEW_CORNERS); do \
-	  $(FLOW_ENV) BLOCK_LEFS=$(BANK_VIEWS)/itp_bank.lef BLOCK_LIBS_$${corner^^}=$(BANK_VIEWS)/itp_bank_$$corner.lib \
+	  $(FLOW_ENV) env BLOCK_LEFS=$(BANK_VIEWS)/itp_bank.lef BLOCK_LIBS_$${corner^^}=$(BANK_VIEWS)/itp_bank_$$corner.lib \
 	    FLOW_CORNERS=$$corner IN_DB=$(TOP)/final.odb SPEF=$(TOP)/final_$$corner.spef CLOCK_TREE_BUILT=1 \
 	    SDC_FILE=$(TOP_SDC) OUT_DIR=$(TOP_HANDOFF) \
 	    $(run_openroad) flow/abstract.tcl > $(TOP)/views_$$corner.log 2>&1 \

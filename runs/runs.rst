@@ -191,3 +191,30 @@ this table.
      - 
      - 
      - bench passed (16 of 16 items); coverage 100% of lines and branches; mutants 28 of 30 and 19 of 20 (top run)
+   * - R11
+     - ``itp_bank``
+     - GDS, views and ``signoff``: SIGNOFF PASS
+     - +5.3
+     - 0
+     - +12.6 (FF)
+     - 0
+     - 0 (13,056 stock markers)
+     - 134.0 x 68.9 um, 55.4%, 801 hold buffers (1.86% of cell area)
+   * - R11
+     - ``musette_itp``
+     - detailed route, 9 markers left
+     - -6.9 (global route)
+     - 
+     - 
+     - 0
+     - 9 router markers
+     - 593.2 x 190.9 um
+   * - R12
+     - ``musette_itp``
+     - GDS, views and ``signoff``
+     - +21.0
+     - 0
+     - +3.2 (FF)
+     - 0
+     - not finished (0 router markers)
+     - 593.2 x 190.9 um, 846 hold buffers (2.48% of cell area)

@@ -11,56 +11,74 @@ target banks in 40 SRAMs. The top level (`musette_itp`) on a spine between
 them holds the path history, the per-ID checkpoints, the privilege hold and
 the AXI4-Lite registers. The target is ASAP7 at 850 MHz.
 
-![Placed top level](runs/img/placed_top.png)
+![Routed top level](runs/img/routed_top.png)
 
-The design is **not signed off**. It has been synthesized and placed at both
-levels. The bank has a first clock tree and global route (R7), and the top a
-first clock tree (R8, which misses setup by 59 ps after global routing). GDS
-and the full sign-off runs have not been made yet.
+The bank (`itp_bank`) is **signed off**: `signoff run` passed every check on
+run R11 at the frozen RTL. The top (`musette_itp`) is routed to GDS (run R12)
+and **not signed off**: its whole sign-off run leaves items open, listed in
+`signoff/pending` with their figures and below. The project's own checks pass
+on the final netlists and databases of both levels. R12's final database
+comes from an ECO stage that was stopped after its marker repair, so a clean
+`make` at this commit, which runs the whole stage, does not give exactly that
+database (see the run's record).
+
+The RTL is frozen at commit `5ee56f8` (see `doc/plan.rst`, RTL freeze). A
+later change of the RTL needs a reason from a report, a review finding or a
+failing test, given in its commit.
 
 Targets and results
 -------------------
 
-Figures come from the runs in `runs/` at commit `3b3debf` (R9, placement) and
-from sign-off's function checks (S1). Placed timing is at the slow corner with
-estimated parasitics and ideal clocks, so it is a first estimate, and the
-SRAM timing rests on the kit's typical-only view, derated by 10%.
+Figures come from the runs in `runs/`: R11 (bank, commit `83bfb55`), R12
+(top, commit `29ef1f6`), S2 (function checks on the frozen RTL) and the
+project's own checks on the R11 bank and the R12 top. Timing is at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV, hold also at the fast corner, on
+extracted parasitics. SRAM timing rests on the kit's typical-only view of
+`fakeram7_128x64`, derated by 10%, so SRAM paths are estimates.
 
-| Target | Specification | Measured | Run and commit | State |
+| Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Setup WNS, every mode | 0 ps or more | bank +38.4 ps, top +0.7 ps (func, placed) | R9, `3b3debf` | met at placement; sign-off not run |
-| Setup, hold uncertainty | 35 ps, 5 ps | in both levels' SDC | `signoff --early`, `3b3debf` | met |
-| Max transition, signal and clock | 160 ps, 80 ps | no violation at placement | R9, `3b3debf` | met at placement; no clock tree yet |
-| Clock skew | 100 ps | not measured | | open: no clock tree |
-| SLVT share of cells | 32% at most | 0% (RVT and LVT only) | R9, `3b3debf` | met |
-| Hold buffers | 8% of cell area at most | not measured | | open: no hold repair yet |
-| Static IR drop | 2% per rail (0.5% bank, 1.5% top) | not measured | | open: no IR run yet |
-| Lookup and training rate | 100% | 100% and 100% | S1, `4e19bf1` | met |
-| Cells, bank and top | about 19,000 and 14,000 | 19,511 (depth 11) and 12,987 | R1, R9, `3b3debf` | bank 2.7% over, top 7% under |
-| Bank outline, utilization | 2:1, 52% | 134.5 x 69.1 um (1.95:1), 53.7% placed | R9, `3b3debf` | met |
-| Die outline | about 3:1, channels 12 um at most | 594.1 x 191.4 um (3.10:1), channels 10.0 um | R9, `3b3debf` | met |
-| B-rule exposure | under 2% of each level | bank 0.09%, top 1.46% | R9, `3b3debf` | met |
-| Coverage | 90% lines and branches | 100% and 100% | S1, `4e19bf1` | met |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 (also with `--seed 2`) | S1, `4e19bf1` | met |
-| Sign-off of both levels | SIGNOFF PASS | not run | | open: not routed |
+| Setup WNS, every mode | 0 ps or more | bank +5.3 ps (sign-off); top +21.0 ps (flow, extracted); flat across both levels +5.3 ps | R11, R12, own flat timing | met |
+| Hold WNS, slow and fast | 0 ps or more, 5 ps uncertainty | bank +12.6 ps (fast); top +3.2 ps (fast, flow); flat +3.2 ps (fast) | R11, R12, own flat timing | met |
+| Max transition, signal and clock | 160 ps, 80 ps | bank: no violation; top: 3 pins over 160 ps, worst 183 ps at `output14804/A` | R11, R12 | bank met; top missed, see `signoff/pending` |
+| Clock skew | 100 ps | flat over all 29,356 `clk` registers of both levels 78.1 ps (slow), 41.0 ps (fast); bank 35.1 ps | own flat timing on R11 and R12 | met |
+| Port registers from their level's mean arrival | 50 ps | bank 14.5 ps, top 30.2 ps | R11, R12 | met |
+| SLVT share of cells | 32% at most | 0% (RVT and LVT only) | own cell-share check | met |
+| Hold buffers | 8% of cell area at most | bank 1.86%, top 2.48%, whole design 1.92% | own cell-share check | met |
+| Static IR drop | 2% per rail: 0.5% bank, 1.5% top | bank 0.449% (3.14 mV); top 6.80% VDD and 3.62% VSS; sum 7.25% (VDD) | R11, R12 | 6.80% VDD and 3.62% VSSSTATE |
+| Lookup and training rate | 100% | 100% and 100% | S2 | met |
+| Cells, bank and top | about 19,000 and 14,000 | 19,190 and 13,044 at synthesis | R11, R12 | bank 1% over, top under |
+| Bank outline, utilization | 2:1, 52% | 134.0 x 68.9 um (1.95:1), 55.4% routed | R11 | met |
+| Die outline | about 3:1, channels 12 um at most | 593.2 x 190.9 um (3.11:1), channels 10.26 um | R12 | met |
+| Keep-out, pins, orientation, chains | as the plan gives them | the floorplan check passes 42 items on both final databases | own floorplan check on R11 and R12 | met |
+| Scan | full scan, every chain shifts | 6 bank chains and 52 top chains flushed from three starts | own scan shift check | met |
+| Four-state after reset | no control output unknown | none, `itp_ready` at cycle 130 | own four-state run | met |
+| B-rule exposure | under 2% of each level | bank 0.22%, top 0.38% | own count on R11 and R12 | met |
+| Coverage | 90% lines and branches | 100% and 100% | S2 | met |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 (top bench), 26 of 30 and 19 of 20 (bank) | S2, R11 | met |
+| Sign-off of both levels | SIGNOFF PASS | bank SIGNOFF PASS; top open on electrical and IR, its DRC not finished when this was written | R11, R12 | bank met; top open |
 
 Building and testing
 --------------------
 
 The project needs the tools installed on the team's ASAP7 machine:
-Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, Python 3, the
-ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, and
-`signoff`, the sign-off command that judges every level. Murphi models need
-`rumur`.
+Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python
+3, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`,
+and `signoff`, the sign-off command that judges every level. Murphi models
+need `rumur`. The hand-off SDCs source the `signoff` command's SDC helpers.
 
 | Command | What it does |
 | --- | --- |
 | `bash .ci/run` | The test command: installs what it needs and runs `make ci` |
 | `make ci` | Model tests, vector check, the four-state run and its bad case, `signoff` lock, design, bench, coverage and mutants at both levels, both levels placed (the top through global placement and scan stitching), `signoff --early` on both levels, the floorplan and scan check and its bad case |
-| `make place-bank` | Bank from RTL through detailed placement (`build/itp_bank/`) |
-| `make place-top` | Top level through detailed placement, with the bank's early abstract |
+| `make` | Both levels through GDS and their hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC, in `build/itp_bank/views/` and `build/musette_itp/views/` |
+| `make signoff` | Everything `make` builds, then `signoff` on the bank, then on the top, then the project's own checks (`make own-checks`) |
+| `make own-checks` | Scan shift through every chain of both final netlists, flat timing and flat clock skew across the hierarchy, SLVT and hold-buffer shares, the B-rule count on the final databases, the floorplan check on the final databases and the four-state run |
+| `make place-bank`, `cts-bank`, `route-bank`, `gds-bank`, `views-bank` | The bank by stage (`build/itp_bank/`) |
+| `make place-top`, `cts-top`, `grt-top`, `route-top`, `gds-top`, `views-top` | The top by stage (`build/musette_itp/`); detailed routing starts only from a global route with no overflow and setup within `TOP_ROUTE_GATE_PS` |
 | `make bench` | All testbench runs in Verilator |
 | `make four-state` | Icarus run from unknown state: no control output unknown after reset |
+| `make scan-shift-bad`, `flat-timing-bad`, `cell-share-bad`, `four-state-bad`, `check-floorplan-bad` | Each own check on a bad input, which must fail |
 | `make vectors` | Regenerates the bench vectors from the reference model |
 | `make workload-depths` | The workload at `SHB_DEPTH` 8 and 24 |
 | `make model` | The Murphi protocol models (outside CI) |
@@ -75,4 +93,5 @@ Documents
   floorplan and the derivation of the main sizes and margins.
 - `doc/interface.rst`: ports, registers and behaviour, cycle by cycle.
 - `doc/design_review.rst`: the review findings, their fixes and their tests.
-- `runs/`: the table of runs and a record of each run that decided something.
+- `runs/`: the table of runs, a record of each run that decided something, and
+  `runs/signoff.csv`, the sign-off figures that `signoff run --record` wrote.

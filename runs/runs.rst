@@ -212,9 +212,9 @@ this table.
    * - R12
      - ``musette_itp``
      - GDS, views and ``signoff``
-     - +21.0
+     - +19.2
      - 0
      - +3.2 (FF)
      - 0
-     - not finished (0 router markers)
+     - 0 (212,278 stock markers)
      - 593.2 x 190.9 um, 846 hold buffers (2.48% of cell area)

@@ -38,8 +38,8 @@ extracted parasitics. SRAM timing rests on the kit's typical-only view of
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Setup WNS, every mode | 0 ps or more | bank +5.3 ps (sign-off); top +21.0 ps (flow, extracted); flat across both levels +5.3 ps | R11, R12, own flat timing | met |
-| Hold WNS, slow and fast | 0 ps or more, 5 ps uncertainty | bank +12.6 ps (fast); top +3.2 ps (fast, flow); flat +3.2 ps (fast) | R11, R12, own flat timing | met |
+| Setup WNS, every mode | 0 ps or more | bank +5.3 ps, top +19.2 ps (sign-off); flat across both levels +5.3 ps | R11, R12, own flat timing | met |
+| Hold WNS, slow and fast | 0 ps or more, 5 ps uncertainty | bank +12.6 ps, top +3.2 ps (sign-off, fast); flat +3.2 ps (fast) | R11, R12, own flat timing | met |
 | Max transition, signal and clock | 160 ps, 80 ps | bank: no violation; top: 3 pins over 160 ps, worst 183 ps at `output14804/A` | R11, R12 | bank met; top missed, see `signoff/pending` |
 | Clock skew | 100 ps | flat over all 29,356 `clk` registers of both levels 78.1 ps (slow), 41.0 ps (fast); bank 35.1 ps | own flat timing on R11 and R12 | met |
 | Port registers from their level's mean arrival | 50 ps | bank 14.5 ps, top 30.2 ps | R11, R12 | met |
@@ -56,7 +56,7 @@ extracted parasitics. SRAM timing rests on the kit's typical-only view of
 | B-rule exposure | under 2% of each level | bank 0.22%, top 0.38% | own count on R11 and R12 | met |
 | Coverage | 90% lines and branches | 100% and 100% | S2 | met |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 (top bench), 26 of 30 and 19 of 20 (bank) | S2, R11 | met |
-| Sign-off of both levels | SIGNOFF PASS | bank SIGNOFF PASS; top open on electrical and IR, its DRC not finished when this was written | R11, R12 | bank met; top open |
+| Sign-off of both levels | SIGNOFF PASS | bank SIGNOFF PASS; top: every check passed but electrical and IR (DRC 0, LVS clean, levels passed; structure in a run of its own once the unused AXI bits were listed) | R11, R12 | bank met; top open |
 
 Building and testing
 --------------------

@@ -74,4 +74,11 @@ proc detailed_route {args} {
   release_clock_wires
 }
 
-source $::env(HELD_STAGE_SCRIPT)
+# The stage script
+# It is evaluated here rather than sourced, so that a stage that starts
+# itself again in a new session (the ECO stage's timing round) starts this
+# file and holds the clock wiring there too.
+set stage_file [open $::env(HELD_STAGE_SCRIPT)]
+set stage_script [read $stage_file]
+close $stage_file
+eval $stage_script

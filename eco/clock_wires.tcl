@@ -40,9 +40,20 @@ proc hold_clock_wires {} {
     if {[llength [$special getWires]] == 0} {
       error "clock_wires: clock net [$net getName] has a wire without shapes"
     }
+
+    # The router stops on guides of a special net (DRT-0218), so they are
+    # kept aside with the wire
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    $net clearGuides
     $wire detach
     $net setSpecial
-    lappend held_clock_wires $net $wire
+    lappend held_clock_wires $net [list $wire $guides]
   }
   if {$held_clock_wires eq {}} {
     error "clock_wires: no routed clock net"
@@ -52,8 +63,9 @@ proc hold_clock_wires {} {
 
 proc release_clock_wires {} {
   global held_clock_wires
-  foreach {net wire} $held_clock_wires {
-    if {[$net getWire] ne "NULL"} {
+  foreach {net held} $held_clock_wires {
+    lassign $held wire guides
+    if {[$net getWire] ne "NULL" || [llength [$net getGuides]] != 0} {
       error "clock_wires: held clock net [$net getName] was routed"
     }
     foreach special [$net getSWires] {
@@ -61,6 +73,12 @@ proc release_clock_wires {} {
     }
     $net clearSpecial
     $wire attach $net
+    foreach guide $guides {
+      lassign $guide layer via_layer x1 y1 x2 y2 congested jumper to_term
+      set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+      $restored setIsJumper $jumper
+      $restored setIsConnectedToTerm $to_term
+    }
   }
   puts "clock_wires: [expr {[llength $held_clock_wires] / 2}] clock nets released"
   set held_clock_wires {}

@@ -1,36 +1,31 @@
 # Clock tree of revision A held through an ECO stage of revision B
-# Repair resizes no cell on a clock net, since a resized register takes out
-# the wires of its leaf clock net (ten bank registers in run R18's first
-# route). The router reroutes regular wires beside the nets that it routes,
-# clock wires too, but routes no special net and keeps special wiring as it
-# is. So for each detailed_route every clock net becomes special with a copy
-# of its wires as special wiring, and its own wire is set aside and put back
-# after.
+# Repair resizes no register, since a resized register takes out the wires
+# of its leaf clock net (ten bank registers in run R18's first route). The
+# router reroutes regular wires beside the nets that it routes, clock wires
+# too, but routes no special net and keeps special wiring as it is. So for
+# each detailed_route every clock net becomes special with a copy of its
+# wires as special wiring, and its own wire is set aside and put back after.
 set held_clock_wires {}
-set held_clock_cells {}
 
-proc hold_clock_cells {} {
-  global held_clock_cells
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend held_clock_cells $inst
+# Every master with a clock pin is barred as a resize target, so that repair
+# resizes no register. Holding the registers themselves (set_dont_touch) made
+# repair_design stop when it buffered a net with one of them as a load
+# (RSZ-3006).
+proc hold_clock_sinks {} {
+  set names {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "CLOCK"} {
+          lappend names [$master getName]
+          break
+        }
       }
     }
   }
-}
-
-proc release_clock_cells {} {
-  global held_clock_cells
-  foreach inst $held_clock_cells {
-    $inst setDoNotTouch 0
+  foreach name $names {
+    set_dont_use [get_lib_cells -quiet */$name]
   }
-  set held_clock_cells {}
 }
 
 proc hold_clock_wires {} {
@@ -151,17 +146,15 @@ proc detailed_route {args} {
   route_with_clock_wires {*}$args
   release_clock_wires
 }
-rename repair_design repair_design_with_clock_cells
+rename repair_design repair_design_with_clock_sinks
 proc repair_design {args} {
-  hold_clock_cells
-  repair_design_with_clock_cells {*}$args
-  release_clock_cells
+  hold_clock_sinks
+  repair_design_with_clock_sinks {*}$args
 }
-rename repair_timing repair_timing_with_clock_cells
+rename repair_timing repair_timing_with_clock_sinks
 proc repair_timing {args} {
-  hold_clock_cells
-  repair_timing_with_clock_cells {*}$args
-  release_clock_cells
+  hold_clock_sinks
+  repair_timing_with_clock_sinks {*}$args
 }
 
 # The stage script

@@ -1501,9 +1501,10 @@ PROGRAMS = {
 # Directed runs and their scenario files; every other file plays in the run "scenarios"
 RUN_FILES = {
     "same_branch": ["same_branch_distance"],
-    "repair": ["repair_flush_retired", "repair_lookup_same_cycle", "repair_fix_training", "repair_edge_queue"],
+    "repair": ["repair_flush_retired", "repair_lookup_same_cycle", "repair_fix_training", "repair_edge_queue",
+               "repair_drop_upper_slots"],
     "privilege": ["priv_raise_return", "priv_pv_lookup_order", "priv_repair"],
-    "queue": ["queue_threshold"],
+    "queue": ["queue_threshold", "queue_forward_wrapped_tail"],
     "shb": ["shb_full", "train_no_entry"],
     "axi": ["axi_handshakes", "axi_registers"],
     "reset": ["reset_core", "reset_axi"],

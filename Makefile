@@ -318,8 +318,8 @@ check-floorplan-final: $(BANK)/final.odb $(TOP)/final.odb
 # side, and the summary fails when any step failed or wrote nothing.
 comma := ,
 CI := $(BUILD)/ci
-CI_STEPS := model vectors four-state four-state-bad mutant-proofs mutant-proofs-bad function-top function-bank flow \
-  early-bank early-top floorplan floorplan-bad
+CI_STEPS := model vectors four-state four-state-bad mutant-proofs mutant-proofs-bad mutant-bench-bad function-top \
+  function-bank flow early-bank early-top floorplan floorplan-bad
 .PHONY: ci ci-steps $(addprefix ci-,$(CI_STEPS))
 
 ci:
@@ -355,6 +355,9 @@ ci-mutant-proofs:
 
 ci-mutant-proofs-bad:
 	@$(call ci_result,mutant-proofs-bad,$(MAKE) --no-print-directory mutant-proofs-bad)
+
+ci-mutant-bench-bad:
+	@$(call ci_result,mutant-bench-bad,$(MAKE) --no-print-directory mutant-bench-bad)
 
 ci-function-top:
 	@$(call ci_result,function-top,$(SIGNOFF) run signoff/musette_itp.toml -D bank_views=$(BANK)/abstract --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(BUILD)/signoff/ci-function-top)

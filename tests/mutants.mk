@@ -5,15 +5,19 @@ MUTANT_PROOFS ?= build/mutant_proofs
 SBY ?= sby
 .PHONY: mutant-proofs mutant-proofs-bad
 
-# b4_match_tail[2] inverted changes no output of itp_bank
+# b4_match_tail[2] inverted changes no output of itp_bank, and walk_row[3]
+# inverted on the history address changes nothing that the bank reads
 mutant-proofs:
 	@mkdir -p $(MUTANT_PROOFS)
 	$(SBY) -f -d $(MUTANT_PROOFS)/match_tail_bit2 tests/cases/mutants/match_tail.sby bit2 \
 	  > $(MUTANT_PROOFS)/match_tail_bit2.log 2>&1 || { tail -5 $(MUTANT_PROOFS)/match_tail_bit2.log; exit 1; }
 	@grep -q "DONE (PASS" $(MUTANT_PROOFS)/match_tail_bit2.log
 	@echo "mutant-proofs: b4_match_tail[2] is equivalent"
+	@$(MAKE) --no-print-directory walk-row-proof WALK_ROW_CASE=inverted WALK_ROW_DONE=PASS
+	@echo "mutant-proofs: walk_row[3] inverted on the history address is equivalent"
 
-# The same proof with bit 0 inverted must end in a counterexample
+# The same proofs with bit 0 of the tail inverted, and with bit 3 of the walk
+# row stuck at 0, must end in counterexamples
 mutant-proofs-bad:
 	@mkdir -p $(MUTANT_PROOFS)
 	$(SBY) -f -d $(MUTANT_PROOFS)/match_tail_bit0 tests/cases/mutants/match_tail.sby bit0 \
@@ -21,6 +25,21 @@ mutant-proofs-bad:
 	@grep -q "DONE (FAIL" $(MUTANT_PROOFS)/match_tail_bit0.log
 	@grep "failed assertion" $(MUTANT_PROOFS)/match_tail_bit0.log | head -1
 	@echo "mutant-proofs-bad: b4_match_tail[0] inverted was told apart"
+	@$(MAKE) --no-print-directory walk-row-proof WALK_ROW_CASE=stuck WALK_ROW_DONE=FAIL
+	@grep "failed assertion" $(MUTANT_PROOFS)/walk_row_stuck.log | head -1
+	@echo "mutant-proofs-bad: walk_row[3] stuck at 0 on the history address was told apart"
+
+# walk_row[3] on the history address, changed as WALK_ROW_CASE says in a copy of the arbiter
+.PHONY: walk-row-proof
+walk-row-proof:
+	@mkdir -p $(MUTANT_PROOFS)
+	sed -f tests/cases/mutants/walk_row_$(WALK_ROW_CASE).sed rtl/itp_bank_arbiter.sv > $(MUTANT_PROOFS)/walk_row_$(WALK_ROW_CASE).sv
+	@! cmp -s rtl/itp_bank_arbiter.sv $(MUTANT_PROOFS)/walk_row_$(WALK_ROW_CASE).sv
+	@test $$(diff rtl/itp_bank_arbiter.sv $(MUTANT_PROOFS)/walk_row_$(WALK_ROW_CASE).sv | grep -c '^>') -eq 2
+	MUTANT_PROOFS=$(MUTANT_PROOFS) $(SBY) -f -d $(MUTANT_PROOFS)/walk_row_$(WALK_ROW_CASE) \
+	  tests/cases/mutants/walk_row.sby $(WALK_ROW_CASE) > $(MUTANT_PROOFS)/walk_row_$(WALK_ROW_CASE).log 2>&1 \
+	  || { tail -5 $(MUTANT_PROOFS)/walk_row_$(WALK_ROW_CASE).log; exit 1; }
+	@grep -q "DONE ($(WALK_ROW_DONE)" $(MUTANT_PROOFS)/walk_row_$(WALK_ROW_CASE).log
 
 # Bench runs on copies of the RTL that carry one of the bank's survivors, each with
 # the run that holds its scenario

@@ -327,3 +327,23 @@ has its own scenario in run ``scenarios``.
        valid lookup, and the same way for every lookup that is not bypassed,
        after any reset and any input sequence. ``make mutant-proofs-bad``
        inverts bit 0 instead and must end in a counterexample.
+   * - 30
+     - Mutant ``walk_row[3]`` inverted on the history SRAM address survives
+       the bank's default draw. The initialization walk then clears the
+       history rows in another order, row 8 in the first cycle and row 0 in
+       the ninth.
+     - Minor
+     - No fix, because the mutant is equivalent. The walk still writes every
+       row exactly once after the last reset, and no lookup reads a row
+       before the walk ends, so only the order changes and nothing can see
+       it. The mutant leaves no gate without a function, only the order of
+       the walk. The history address may take the walk counter through any
+       one-to-one map, and the polarity of bit 3 is one such choice. The
+       specification now says that the order of the rows is free.
+     - ``make mutant-proofs``: a k-induction proof
+       (``tests/cases/mutants/walk_row.sby``) that the arbiter and a copy with
+       the inverted bit drive the same SRAM pins apart from the address during
+       the walk, agree in every history row once the walk is over (the same
+       valid bit, and the same word where it is set), and give the tagged
+       index the same set, tag and chain. ``make mutant-proofs-bad`` holds
+       bit 3 at 0 instead and must end in a counterexample.

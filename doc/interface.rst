@@ -588,7 +588,8 @@ Core domain (``rst_n``)
   values. No response is given for a lookup in flight.
 - After reset each bank writes its 128 history rows and 128 tagged sets
   invalid, one row per cycle. ``itp_ready`` and ``fe_req_ready`` are first high
-  in the cycle that starts at edge *k* + 131.
+  in the cycle that starts at edge *k* + 131. The order of the rows is free,
+  because no lookup reads a row before the last one is written.
 - No beat is taken while ``itp_ready`` is low: the lookup port has
   ``fe_req_ready`` low, and training, repair and privilege beats are ignored.
 - A core reset leaves the AXI domain running. The AXI slave takes no new

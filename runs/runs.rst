@@ -281,3 +281,12 @@ this table.
      - 0
      - 0 (stock markers only)
      - drop 0.378% bank, 0.814% top (VDD); B changed 0.47% and 0.33%
+   * - S5
+     - ``itp_bank``
+     - bench scenarios for two mutant survivors and the walk-order proof
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants 29 of 30 and 20 of 20 (bank); the survivor is proved equivalent

@@ -39,7 +39,7 @@ Targets and results
 
 Figures come from run R16 (`runs/r16_release.rst`), which built both levels
 and both revisions from an empty build folder and signed them off at the slow
-corner, from the function runs S2 to S4 and from the project's own checks on
+corner, from the function runs S2 to S5 and from the project's own checks on
 R16's databases. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV,
 hold also at the fast corner, on extracted parasitics. Revision B is judged
 with 10 ps of hold uncertainty and 120 ps of signal transition. SRAM timing
@@ -68,7 +68,7 @@ and drop are estimates.
 | Four-state after reset | no control output unknown | none, `itp_ready` at cycle 130 | same RTL | own four-state run | met |
 | B-rule exposure | under 2% of each level | bank 0.23%, top 0.18% | | own count on R16 | met |
 | Coverage | 90% lines and branches | 100% and 100% (top 502 lines, 234 branches; bank 248 and 132) | same | R16 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 (top bench), 27 of 30 and 20 of 20 (bank) | same | S4, R16 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 (top bench), 29 of 30 and 20 of 20 (bank) | same | S4, S5, R16 | met |
 | Sign-off | SIGNOFF PASS | bank PASS; top PASS | bank PASS; top not finished in R16 | R16 | A met; B bank met, B top open |
 
 Known weaknesses
@@ -85,9 +85,12 @@ Known weaknesses
   copy that B4 gives the way selects has no function, because a lookup that
   is not bypassed sees at most four queued writes. `make mutant-proofs`
   proves by k-induction on `itp_bank` that it changes no output (design
-  review, row 29, run S4). Sign-off still counts it as a survivor. Three
-  more bank mutants survive the bank's own draw and have not been looked at
-  (run S4).
+  review, row 29, run S4). Sign-off still counts it as a survivor.
+- `walk_row[3]` inverted on the history SRAM address is an equivalent
+  mutant of the bank's draw. It changes only the order in which the
+  initialization walk clears the rows, which no lookup can see. `make
+  mutant-proofs` proves this on the arbiter (design review, row 30, run S5),
+  and sign-off still counts it as a survivor.
 - Revision B's ECO route moves the wires of some clock nets beside the nets
   that it touches (27 of the bank's 440 and 7 of the top's 401 in R16). The
   tree's cells, places and sinks are unchanged, so sign-off's `frozen` check
@@ -122,7 +125,7 @@ alone.
 | Command | What it does |
 | --- | --- |
 | `bash .ci/run` | The test command: installs what it needs and runs `make ci` |
-| `make ci` | Model tests, vector check, the four-state run and its bad case, the mutant proof and its bad case, `signoff` lock, design, bench, coverage and mutants at both levels, both levels placed (the top through global placement and scan stitching), `signoff --early` on both levels, the floorplan and scan check and its bad case |
+| `make ci` | Model tests, vector check, the four-state run and its bad case, the mutant proofs and their bad cases, the bench on RTL copies that carry the bank's caught survivors, `signoff` lock, design, bench, coverage and mutants at both levels, both levels placed (the top through global placement and scan stitching), `signoff --early` on both levels, the floorplan and scan check and its bad case |
 | `make` | Revision A of both levels through GDS and their views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC, in `build/itp_bank/views/` and `build/musette_itp/views/` |
 | `make b`, `b-bank`, `b-top` | Revision B by ECO from A's final databases, in `build/itp_bank_b/` and `build/musette_itp_b/`, with the same views |
 | `make signoff` | Both revisions of both levels, then `signoff` on the four configurations (each top after its bank), the own checks of both revisions and the hand-off; each verdict is kept in `build/verdicts/`. `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
@@ -135,7 +138,8 @@ alone.
 | `make correlate-top` | The global-route estimate against extraction on the top's final database, path by path |
 | `make bench` | All testbench runs in Verilator |
 | `make four-state` | Icarus run from unknown state: no control output unknown after reset |
-| `make mutant-proofs`, `mutant-proofs-bad` | The proof that `b4_match_tail[2]` inverted is an equivalent mutant, and the same proof with bit 0, which must fail |
+| `make mutant-proofs`, `mutant-proofs-bad` | The proofs that `b4_match_tail[2]` inverted and `walk_row[3]` inverted on the history address are equivalent mutants, and the same proofs with tail bit 0 inverted and walk bit 3 stuck at 0, which must fail |
+| `make mutant-bench-bad` | Bench runs `repair` and `queue` on copies of the RTL that carry the SHB drop-pointer and way-select survivors of run S5, each of which must fail |
 | `make scan-shift-bad`, `flat-timing-bad`, `cell-share-bad`, `four-state-bad`, `check-floorplan-bad`, `b-settings-bad`, `eco-count-bad`, `frozen-wires-bad` | Each own check on a bad input, which must fail |
 | `make vectors` | Regenerates the bench vectors from the reference model |
 | `make workload-depths` | The workload at `SHB_DEPTH` 8 and 24 |

@@ -12,7 +12,8 @@ behaviour are specified in the interface specification, and the floorplan and
 clocking are derived in the implementation plan.
 
 Each figure names its run. R11 built the bank and R13 the top; R16 built
-both again with the power grids of R15, and its routed databases are
+both again with the power grids of R15, and R17 built them once more from an
+empty build folder, byte for byte as R16. Their routed databases are
 revision A. Power and static IR drop are judged at the
 slow corner (SS, 0.63 V, 100 C) by runs R16 (bank) and
 R16 (top).
@@ -429,9 +430,12 @@ judges B with configurations of its own against the A databases.
        under 120 ps (R16, flow only)
 
 For the chip, B replaces A without any change to the floorplan, the power
-connection or the clock tree. Only its netlist, parasitics, Liberty views and
-SDCs differ, and the chip must time B with B's SDCs, whose hold uncertainty
-and transition limits are the tighter ones.
+connection or the clock tree's cells. Only its netlist, parasitics, Liberty
+views and SDCs differ, and the chip must time B with B's SDCs, whose hold
+uncertainty and transition limits are the tighter ones. Note that B's ECO
+route moved the wires of 27 of the bank's 440 clock nets and 7 of the top's
+401 beside the nets that it touched (R17), so B's clock arrivals differ from
+A's by what those wires change, and B's own views carry them.
 
 Views
 -----

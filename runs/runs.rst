@@ -290,3 +290,21 @@ this table.
      - 
      - 
      - mutants 29 of 30 and 20 of 20 (bank); the survivor is proved equivalent
+   * - R17
+     - both, A and B
+     - one ``make signoff`` from an empty build folder at ``911b466``; every A database as R16's; verdicts run again after a flag error
+     - +7.5 bank, +10.3 top; B +7.7 bank, +11.3 top
+     - 0
+     - +10.0 bank, +3.5 top (FF); B +5.1 bank, +1.4 top (10 ps uncertainty)
+     - 0
+     - 0 (stock markers only)
+     - B changed 0.39% (bank) and 0.31% (top) by repair; B clock wiring as R16 (27 and 7 nets moved)
+   * - R18
+     - B, both levels
+     - B rebuilt with the clock tree held, from R16's A databases; bank signed off with failures
+     - +8.7 bank, +11.0 top (flow)
+     - 0
+     - +4.9 bank, +1.2 top (flow, FF, 10 ps uncertainty)
+     - 0
+     - bank 19 routing markers at sign-off (held clock wires against signal wires)
+     - no clock net changed from A on either level; hold taken out again

@@ -13,22 +13,29 @@ the AXI4-Lite registers. The target is ASAP7 at 850 MHz.
 
 ![Routed top level](runs/img/routed_top_r16.png)
 
-Revision A of both levels is **signed off** at the slow corner: run R16 built
-both levels from an empty build folder and `signoff run` gives SIGNOFF PASS
-on the bank (`itp_bank`, 28 checks) and on the top (`musette_itp`, 30
-checks), and the project's own checks pass on its final netlists and
-databases. Power and drop are now judged at the slow corner and the die
-areas are bounded at the frozen outlines; both power grids were changed for
-that (run R15). R16 was not one uninterrupted run: the top's ECO stage was
-mended at commit `ffd9410` and its last stages ran again in the same build
-folder (see `runs/r16_release.rst`).
+Revision A of both levels is **signed off** at the slow corner. Run R17
+built both levels and both revisions in one make from an empty build folder
+at commit `911b466`, and every A database came out byte for byte as in R16.
+`signoff run --release` gives SIGNOFF PASS on the bank (`itp_bank`, 29
+checks) and on the top (`musette_itp`, 31 checks), and the project's own checks pass on A's final
+netlists and databases (see `runs/r17_clean_run.rst`).
 
 Revision B, reached by ECO from the routed A databases, is **not signed
-off**. Its bank gives SIGNOFF PASS (`itp_bank_b`, 29 checks, 0.47% of the
-instances changed). Its top was built and meets setup, hold and slew on the
-flow's extraction, but its sign-off run had not ended when R16 was recorded,
-and the project's check of the frozen clock wiring fails on both B levels
-(`signoff/pending`). Release 1.0 is therefore not named yet.
+off**. Its bank gives SIGNOFF PASS under `--release` (`itp_bank_b`, 30
+checks, 0.39% of the instances changed). Its top's sign-off run passed every check
+up to routing, and its DRC had not ended when R17 was recorded. The project's own
+check of the frozen clock wiring fails on both B levels: the ECO route moves
+the wires of 27 of the bank's 440 clock nets and 7 of the top's 401. Run R18
+held the clock tree through the ECO and kept every clock wire, but the held
+wires then broke spacing rules against the new signal wires, so B keeps
+R17's route and the miss stands in `signoff/pending`.
+
+Release 1.0 is not named. `make signoff` at `911b466` ran every stage and
+own check without a stop, but its sign-off verdicts failed on a flag that
+`signoff` refuses (`--record` with `--release`) and were run again in the
+same build folder, and the frozen clock wiring of revision B is not met.
+The commits after `911b466` change the testbench, the documents and the
+records, not the flow, so R17's databases hold for them.
 
 The RTL is frozen at commit `5ee56f8` (see `doc/plan.rst`, RTL freeze). A
 later change of the RTL needs a reason from a report, a review finding or a
@@ -37,10 +44,11 @@ failing test, given in its commit.
 Targets and results
 -------------------
 
-Figures come from run R16 (`runs/r16_release.rst`), which built both levels
-and both revisions from an empty build folder and signed them off at the slow
-corner, from the function runs S2 to S5 and from the project's own checks on
-R16's databases. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV,
+Figures come from run R17 (`runs/r17_clean_run.rst`), which built both
+levels and both revisions in one make from an empty build folder and gave
+R16's databases byte for byte, so R16's flow figures and records stand for
+it. Function figures come from runs S2 to S5, and the own checks ran on R17's
+databases. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV,
 hold also at the fast corner, on extracted parasitics. Revision B is judged
 with 10 ps of hold uncertainty and 120 ps of signal transition. SRAM timing
 rests on the kit's typical-only view of `fakeram7_128x64`, derated by 10%,
@@ -49,16 +57,17 @@ and drop are estimates.
 
 | Target | Specification | Revision A | Revision B | Run | State |
 | --- | --- | --- | --- | --- | --- |
-| Setup WNS, every mode | 0 ps or more | bank +7.5 ps, top +10.3 ps; flat +3.9 ps | bank +7.7 ps, top +11.3 ps on the flow's extraction (sign-off not finished); flat +4.7 ps | R16, own flat timing | met (B top: see run R16) |
-| Hold WNS, slow and fast | 0 ps or more, 5 ps uncertainty (B: 10 ps) | bank +10.0 ps, top +3.5 ps (fast); flat +3.5 ps (fast) | bank +5.1 ps, top +1.4 ps on the flow's extraction (fast); flat +1.4 ps (fast) | R16, own flat timing | met (B top: see run R16) |
-| Max transition, signal and clock | 160 ps (B: 120 ps), 80 ps | bank 154.7 ps, top 155.1 ps; clock pins at most 56.2 ps (top, TT), 21.2 ps (bank) | bank 120.0 ps (at the limit), top no pin over 120 ps on the flow's extraction | R16 | met (B top: see run R16) |
-| Clock skew | 100 ps | flat over all `clk` registers 79.1 ps (slow), 42.5 ps (fast) over 29,356 registers; bank alone 15.0 ps at its ports | flat 77.7 ps (slow), 41.5 ps (fast) | own flat timing on R16 | met |
+| Setup WNS, every mode | 0 ps or more | bank +7.5 ps, top +10.3 ps; flat +3.9 ps | bank +7.7 ps, top +11.3 ps; flat +4.7 ps | R16, R17, own flat timing | met |
+| Hold WNS, slow and fast | 0 ps or more, 5 ps uncertainty (B: 10 ps) | bank +10.0 ps, top +3.5 ps (fast); flat +3.5 ps (fast) | bank +5.1 ps, top +1.4 ps (fast); flat +1.4 ps (fast) | R16, R17, own flat timing | met |
+| Max transition, signal and clock | 160 ps (B: 120 ps), 80 ps | bank 154.7 ps, top 155.1 ps; clock pins at most 56.2 ps (top, TT), 21.2 ps (bank) | bank 120.0 ps (at the limit), top within 120 ps (sign-off's `electrical`) | R16, R17 | met |
+| Clock skew | 100 ps | flat over all `clk` registers 79.1 ps (slow), 42.5 ps (fast) over 29,356 registers; bank alone 15.0 ps at its ports | flat 77.7 ps (slow), 41.5 ps (fast) | own flat timing on R16 and R17 | met |
 | Port registers from their level's mean arrival | 50 ps | bank 15.0 ps, top 30.2 ps | as A (clock tree frozen) | R16 | met |
-| Static IR drop at SS | 2% per rail: 0.5% bank, 1.5% top | bank 0.378% on VDD (2.38 mV), 0.413% on VSS (2.60 mV); top 0.814% on VDD (5.13 mV), 0.833% on VSS (5.25 mV); sums 1.19% and 1.25% | grid frozen; bank 0.378% and 0.413%, top sign-off not finished | R15, R16 | met |
-| Power on the workload at SS | estimate, no limit | bank 26.19 mW, top 217.0 mW with its eight banks | bank 26.19 mW, top sign-off not finished | R16 | recorded |
+| Static IR drop at SS | 2% per rail: 0.5% bank, 1.5% top | bank 0.378% on VDD (2.38 mV), 0.413% on VSS (2.60 mV); top 0.814% on VDD (5.13 mV), 0.833% on VSS (5.25 mV); sums 1.19% and 1.25% | grid frozen; bank 0.378% and 0.413%, top 0.81% and 0.83% | R15, R16, R17 | met |
+| Power on the workload at SS | estimate, no limit | bank 26.19 mW, top 217.0 mW with its eight banks | bank 26.19 mW, top within sign-off's `power` check | R16, R17 | recorded |
 | SLVT share of cells | 32% at most | 0% (RVT and LVT only) | 0% | own cell-share check | met |
 | Hold buffers | 8% of cell area at most | bank 1.85%, top 2.42%, whole design 1.90% | bank 1.84%, top 2.44%, whole design 1.90% | own cell-share check | met |
-| Instances changed by the B ECO | 3% of each level at most | | bank 0.47% (62 added, 30 resized, 10 moved, by sign-off's frozen figures), top 63 of 19,261 (0.33%) by the own count; the bank 92 (0.42%) by the same count | R16, own count | met |
+| Instances changed by the B ECO | 3% of each level at most | | bank 0.47% (62 added, 30 resized, 10 moved, by sign-off's frozen figures), top 63 of 19,261 (0.33%) by the own count; the bank 92 (0.42%) by the same count | R16, R17, own count | met |
+| Frozen clock tree (B) | as revision A | | cells, places and sinks as A (sign-off's `frozen`); wires of 27 of the bank's 440 and 7 of the top's 401 clock nets moved by the ECO route | R17, R18, own wiring check | open |
 | Lookup and training rate | 100% | 100% and 100% | same netlist function | S2, R16 | met |
 | Cells, bank and top | about 19,000 and 14,000 | 19,190 and 13,036 at synthesis | same | R16 | bank 1% over, top under |
 | Bank outline, utilization | 2:1, 52%, die at most 9,230 um2 | 134.028 x 68.850 um (9,227.8 um2, 1.95:1), 55.4% routed | frozen | R16 | met |
@@ -69,7 +78,7 @@ and drop are estimates.
 | B-rule exposure | under 2% of each level | bank 0.23%, top 0.18% | | own count on R16 | met |
 | Coverage | 90% lines and branches | 100% and 100% (top 502 lines, 234 branches; bank 248 and 132) | same | R16 | met |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 (top bench), 29 of 30 and 20 of 20 (bank) | same | S4, S5, R16 | met |
-| Sign-off | SIGNOFF PASS | bank PASS; top PASS | bank PASS; top not finished in R16 | R16 | A met; B bank met, B top open |
+| Sign-off | SIGNOFF PASS | bank PASS, top PASS, both with `--release` | bank PASS with `--release`; top every check but DRC passed, DRC not finished | R17 | A met; B bank met, B top open |
 
 Known weaknesses
 ----------------
@@ -92,10 +101,13 @@ Known weaknesses
   mutant-proofs` proves this on the arbiter (design review, row 30, run S5),
   and sign-off still counts it as a survivor.
 - Revision B's ECO route moves the wires of some clock nets beside the nets
-  that it touches (27 of the bank's 440 and 7 of the top's 401 in R16). The
-  tree's cells, places and sinks are unchanged, so sign-off's `frozen` check
-  passes, but the project's own wiring check fails and stands in
-  `signoff/pending`.
+  that it touches (27 of the bank's 440 and 7 of the top's 401 in R16 and
+  R17). The tree's cells, places and sinks are unchanged, so sign-off's
+  `frozen` check passes, but the project's own wiring check fails and stands
+  in `signoff/pending`. Holding the clock nets as special wiring through the
+  ECO kept every clock wire, but the router does not check corner spacing
+  and end-of-line rules against special wiring, and the bank failed sign-off
+  on 19 such markers (run R18).
 - The bank-clock check of the testbench counts the SRAM clock edges of all
   banks together, so a bank clocked in place of another is not seen, and it
   does not check the `scan_en` term (run S4).
@@ -105,11 +117,15 @@ Known weaknesses
   short nets high. Over the 100 worst paths of R13's final database it lies
   20.6 ps from extraction on average and 73.4 ps at most (10 ps was aimed
   at), and it reads `fe_req_valid` to `fe_req_ready` at -0.8 ps against
-  +27.9 ps extracted (run R14). Detailed routing starts from -10 ps.
+  +27.9 ps extracted (run R14). Detailed routing starts from -10 ps. Four
+  per-layer settings were tried, and the miss stands in `signoff/pending`.
 - DRC covers a sample of each die, because the `signoff` command checks
   ASAP7 layouts in 10 um windows, 36 of them or a fifth of the die,
   whichever is more: 36 of the bank's 98 windows and 240 of the top's
-  1,200. No level has had a full-die DRC.
+  1,200. No level has had a full-die DRC. The top's stock markers rose
+  from 212,315 (R13) to 387,059 (R16, R17), all of it in via enclosure
+  rules of the grid (V2 to V7) and M5 width, after R15 doubled the M6 to M8
+  via stacks and gave the banks M5 straps (run R17).
 
 Building and testing
 --------------------

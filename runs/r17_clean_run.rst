@@ -52,6 +52,22 @@ the ECO stage's move of the two cells under the M7 strap's via stack and
 27 resizes and 9 moves (0.39%), routed to 0 markers, and the ECO stage
 mended 11 pins on 4 nets with 5 buffers, for +7.7 ps setup and +5.1 ps hold.
 
+The ECO stage's timing round, which since R14 holds every net within its
+limits, ran on both B levels after their routes, and its edits were routed
+and extracted again before the figures below it:
+
+::
+
+    itp_bank_b:   eco: worst setup 7.1 ps, worst hold 5.1 ps, 11 slew misses
+                  eco: 4 nets over a limit, 21878 held
+                  eco: worst setup 7.7 ps, worst hold 5.1 ps, 0 slew misses
+    musette_itp_b: eco: worst setup 11.3 ps, worst hold 1.4 ps, 11 slew misses
+                  eco: 3 nets over a limit, 19522 held
+                  eco: worst setup 11.3 ps, worst hold 1.4 ps, 0 slew misses
+
+So the round no longer costs setup: R13's round had taken the top from
++19.9 ps to +0.5 ps (run R14). Sign-off read the same setup on both levels.
+
 Verdicts
 --------
 

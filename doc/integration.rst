@@ -421,13 +421,12 @@ judges B with configurations of its own against the A databases.
      - frozen at A
    * - Instances added, resized or moved
      -
-     - at most 3% of each level's A count: bank 0.47%, top
-       0.33%
+     - at most 3% of each level's A count: bank 0.47%, top 0.36%
+       (sign-off's count, R17)
    * - Setup, hold (FF), worst signal slew
-     - bank +7.5 ps, +10.0 ps, 154.7 ps; top +10.3 ps, +3.5 ps, 155.1 ps (R16)
-     - bank +7.7 ps, +5.1 ps, 120.0 ps
-       (R16), top +11.3 ps, +1.4 ps,
-       under 120 ps (R16, flow only)
+     - bank +7.5 ps, +10.0 ps, 154.7 ps; top +10.3 ps, +3.5 ps, 155.1 ps (R16, R17)
+     - bank +7.7 ps, +5.1 ps, 120.0 ps; top +11.3 ps, +1.4 ps, within 120 ps
+       (R17, signed off)
 
 For the chip, B replaces A without any change to the floorplan, the power
 connection or the clock tree's cells. Only its netlist, parasitics, Liberty

@@ -88,15 +88,16 @@ Verdicts
      - SIGNOFF PASS, 30 checks
    * - ``musette_itp_b``
      - ``--record``
-     - every check up to ``routing`` passed; ``drc`` had not ended when this
-       record was written
+     - SIGNOFF PASS, 31 checks (``record`` wrote its figures)
 
 The sign-off figures are R16's: bank setup +7.5 ps and hold +10.0 ps, top
 setup +10.3 ps and hold +3.5 ps, power 26.19 mW and 217.0 mW, and the same
 drop, slews and port skew. Each ``record`` check found every main figure
 within 2% of R16's. The B bank read +7.7 ps setup and +5.1 ps hold at 10 ps
-of uncertainty. DRC covered 36 of the bank's 98 windows and 240 of the top's
-1,200, with 13,091 and 387,059 stock markers.
+of uncertainty, and the B top +11.3 ps and +1.4 ps, 217.0 mW, the same drop
+as A's, and 0.36% of A's instances changed by sign-off's count. DRC covered
+36 of each bank's 98 windows and 240 of each top's 1,200, with 13,091 stock
+markers in the A bank and 387,059 and 387,117 in the A and B tops.
 
 The make ran the own checks. Those of revision A passed: scan shift through
 all 58 chains, flat timing (+3.9 ps setup at SS, +3.5 ps hold at FF), flat
@@ -162,12 +163,12 @@ Not run or open
 ---------------
 
 - ``musette_itp_b`` was run with ``--record``, since ``runs/signoff.csv``
-  held no figures of it, so it had no ``--release`` run.
+  held no figures of it, so it had no ``--release`` run. Its figures are now
+  in ``runs/signoff.csv``.
 - ``make signoff`` at this commit does not pass as a whole: the own check of
   the frozen clock wiring fails on revision B (27 of the bank's 440 clock
   nets and 7 of the top's 401 rewired, as in R16). R18 held the wiring and
   failed on routing markers instead (``runs/r18_clock_tree_hold.rst``).
 - ``make handoff`` in the make failed, because the verdicts had failed and
-  left no IR reports. The hand-off of the A bank, the A top and the B bank
-  was collected again afterwards (``HANDOFF PASS`` on all three). The B
-  top's waits for its sign-off run.
+  left no IR reports. Each level and revision was collected again after its
+  verdict (``make handoff-LEVEL_REV``), and all four gave ``HANDOFF PASS``.

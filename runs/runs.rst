@@ -292,7 +292,7 @@ this table.
      - mutants 29 of 30 and 20 of 20 (bank); the survivor is proved equivalent
    * - R17
      - both, A and B
-     - one ``make signoff`` from an empty build folder at ``911b466``; every A database as R16's; verdicts run again after a flag error
+     - one ``make signoff`` from an empty build folder at ``911b466``; every A database as R16's; verdicts run again after a flag error, SIGNOFF PASS on all four
      - +7.5 bank, +10.3 top; B +7.7 bank, +11.3 top
      - 0
      - +10.0 bank, +3.5 top (FF); B +5.1 bank, +1.4 top (10 ps uncertainty)

@@ -17,18 +17,20 @@ Revision A of both levels is **signed off** at the slow corner. Run R17
 built both levels and both revisions in one make from an empty build folder
 at commit `911b466`, and every A database came out byte for byte as in R16.
 `signoff run --release` gives SIGNOFF PASS on the bank (`itp_bank`, 29
-checks) and on the top (`musette_itp`, 31 checks), and the project's own checks pass on A's final
-netlists and databases (see `runs/r17_clean_run.rst`).
+checks) and on the top (`musette_itp`, 31 checks), and the project's own
+checks pass on A's final netlists and databases (see
+`runs/r17_clean_run.rst`).
 
-Revision B, reached by ECO from the routed A databases, is **not signed
-off**. Its bank gives SIGNOFF PASS under `--release` (`itp_bank_b`, 30
-checks, 0.39% of the instances changed). Its top's sign-off run passed every check
-up to routing, and its DRC had not ended when R17 was recorded. The project's own
-check of the frozen clock wiring fails on both B levels: the ECO route moves
-the wires of 27 of the bank's 440 clock nets and 7 of the top's 401. Run R18
-held the clock tree through the ECO and kept every clock wire, but the held
-wires then broke spacing rules against the new signal wires, so B keeps
-R17's route and the miss stands in `signoff/pending`.
+Revision B, reached by ECO from the routed A databases, gives SIGNOFF PASS
+on the bank (`itp_bank_b`, 30 checks, under `--release`) and on the top
+(`musette_itp_b`, 31 checks, whose run wrote the first record of its
+figures), with 0.47% and 0.36% of the instances changed. It is still **not
+signed off**, because the project's own check of the frozen clock wiring
+fails on both levels: the ECO route moves the wires of 27 of the bank's 440
+clock nets and 7 of the top's 401. Run R18 held the clock tree through the
+ECO and kept every clock wire, but the held wires then broke spacing rules
+against the new signal wires, so B keeps R17's route and the miss stands in
+`signoff/pending`.
 
 Release 1.0 is not named. `make signoff` at `911b466` ran every stage and
 own check without a stop, but its sign-off verdicts failed on a flag that
@@ -63,10 +65,10 @@ and drop are estimates.
 | Clock skew | 100 ps | flat over all `clk` registers 79.1 ps (slow), 42.5 ps (fast) over 29,356 registers; bank alone 15.0 ps at its ports | flat 77.7 ps (slow), 41.5 ps (fast) | own flat timing on R16 and R17 | met |
 | Port registers from their level's mean arrival | 50 ps | bank 15.0 ps, top 30.2 ps | as A (clock tree frozen) | R16 | met |
 | Static IR drop at SS | 2% per rail: 0.5% bank, 1.5% top | bank 0.378% on VDD (2.38 mV), 0.413% on VSS (2.60 mV); top 0.814% on VDD (5.13 mV), 0.833% on VSS (5.25 mV); sums 1.19% and 1.25% | grid frozen; bank 0.378% and 0.413%, top 0.81% and 0.83% | R15, R16, R17 | met |
-| Power on the workload at SS | estimate, no limit | bank 26.19 mW, top 217.0 mW with its eight banks | bank 26.19 mW, top within sign-off's `power` check | R16, R17 | recorded |
+| Power on the workload at SS | estimate, no limit | bank 26.19 mW, top 217.0 mW with its eight banks | bank 26.19 mW, top 217.0 mW | R16, R17 | recorded |
 | SLVT share of cells | 32% at most | 0% (RVT and LVT only) | 0% | own cell-share check | met |
 | Hold buffers | 8% of cell area at most | bank 1.85%, top 2.42%, whole design 1.90% | bank 1.84%, top 2.44%, whole design 1.90% | own cell-share check | met |
-| Instances changed by the B ECO | 3% of each level at most | | bank 0.47% (62 added, 30 resized, 10 moved, by sign-off's frozen figures), top 63 of 19,261 (0.33%) by the own count; the bank 92 (0.42%) by the same count | R16, R17, own count | met |
+| Instances changed by the B ECO | 3% of each level at most | | bank 0.47% (62 added, 30 resized, 10 moved, by sign-off's frozen figures), top 0.36% by the same figures and 63 of 19,261 (0.33%) by the own count; the bank 92 (0.42%) by the own count | R16, R17, own count | met |
 | Frozen clock tree (B) | as revision A | | cells, places and sinks as A (sign-off's `frozen`); wires of 27 of the bank's 440 and 7 of the top's 401 clock nets moved by the ECO route | R17, R18, own wiring check | open |
 | Lookup and training rate | 100% | 100% and 100% | same netlist function | S2, R16 | met |
 | Cells, bank and top | about 19,000 and 14,000 | 19,190 and 13,036 at synthesis | same | R16 | bank 1% over, top under |
@@ -78,7 +80,7 @@ and drop are estimates.
 | B-rule exposure | under 2% of each level | bank 0.23%, top 0.18% | | own count on R16 | met |
 | Coverage | 90% lines and branches | 100% and 100% (top 502 lines, 234 branches; bank 248 and 132) | same | R16 | met |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 (top bench), 29 of 30 and 20 of 20 (bank) | same | S4, S5, R16 | met |
-| Sign-off | SIGNOFF PASS | bank PASS, top PASS, both with `--release` | bank PASS with `--release`; top every check but DRC passed, DRC not finished | R17 | A met; B bank met, B top open |
+| Sign-off | SIGNOFF PASS | bank PASS, top PASS, both with `--release` | bank PASS with `--release`, top PASS (recorded, no `--release` run) | R17 | met; B's own wiring check open |
 
 Known weaknesses
 ----------------
@@ -112,7 +114,11 @@ Known weaknesses
   banks together, so a bank clocked in place of another is not seen, and it
   does not check the `scan_en` term (run S4).
 - The six-line block that holds assertions off until the first reset repeats
-  in six RTL modules. The RTL is frozen, so it stays.
+  in six RTL modules. The RTL is frozen, so it stays. The two mutant proof
+  harnesses in `tests/cases/mutants/` repeat the same block and each copy
+  the port list of the unit that they compare, and the filler list repeats
+  in `flow/eco.tcl` and `flow/detail_route.tcl`, where a change would
+  rebuild revision A's stages.
 - The top's global-route estimate still reads the hand-built clock trunk and
   short nets high. Over the 100 worst paths of R13's final database it lies
   20.6 ps from extraction on average and 73.4 ps at most (10 ps was aimed
@@ -144,7 +150,7 @@ alone.
 | `make ci` | Model tests, vector check, the four-state run and its bad case, the mutant proofs and their bad cases, the bench on RTL copies that carry the bank's caught survivors, `signoff` lock, design, bench, coverage and mutants at both levels, both levels placed (the top through global placement and scan stitching), `signoff --early` on both levels, the floorplan and scan check and its bad case |
 | `make` | Revision A of both levels through GDS and their views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC, in `build/itp_bank/views/` and `build/musette_itp/views/` |
 | `make b`, `b-bank`, `b-top` | Revision B by ECO from A's final databases, in `build/itp_bank_b/` and `build/musette_itp_b/`, with the same views |
-| `make signoff` | Both revisions of both levels, then `signoff` on the four configurations (each top after its bank), the own checks of both revisions and the hand-off; each verdict is kept in `build/verdicts/`. `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
+| `make signoff` | Both revisions of both levels, then `signoff` on the four configurations (each top after its bank), the own checks of both revisions and the hand-off; each verdict is kept in `build/verdicts/`. `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars and compares the figures with that file; `signoff` takes only one of the two in a run |
 | `make verdicts` | The verdicts on file, without running anything |
 | `make own-checks` | Revision A: scan shift through every chain of both final netlists, flat timing and flat clock skew across the hierarchy, SLVT and hold-buffer shares, the B-rule count, the floorplan check on the final databases and the four-state run |
 | `make own-checks-b` | Revision B: the settings check of the B constraints, scan shift, flat timing and skew, cell shares, the count of added, resized and moved instances against 3%, the frozen grid and clock wiring, and the floorplan check, in `build/checks_b/` |

@@ -114,6 +114,22 @@ four-state run. Those of revision B passed too, but for the wiring:
     FAIL frozen_wires.musette_itp.clock_nets 401 in A, 401 in B, 0 added, 0 removed, 7 changed; ...
     check_floorplan: 42 passed, 0 failed, 0 open
 
+Global route against extraction
+-------------------------------
+
+``make correlate-top`` on R17's final top, with the grt stage's estimate
+(the rules' R for each layer):
+
+::
+
+    worst setup slack: estimated -5.2 ps, extracted 10.3 ps
+    paths 100: mean |diff| 23.8 ps, max 77.4 ps; mean launch +62.1, data +28.8, capture +65.7 ps
+
+That is R14's finding on R13's database again (20.6 ps and 73.4 ps there):
+the estimate is pessimistic by about 60 ps in each clock latency, which
+largely cancels in the slack, and by 29 ps in the data paths. The 10 ps
+aimed at is not met, and the miss stands in ``signoff/pending``.
+
 Stock DRC markers at the top
 ----------------------------
 

@@ -123,8 +123,10 @@ Known weaknesses
   short nets high. Over the 100 worst paths of R13's final database it lies
   20.6 ps from extraction on average and 73.4 ps at most (10 ps was aimed
   at), and it reads `fe_req_valid` to `fe_req_ready` at -0.8 ps against
-  +27.9 ps extracted (run R14). Detailed routing starts from -10 ps. Four
-  per-layer settings were tried, and the miss stands in `signoff/pending`.
+  +27.9 ps extracted (run R14). On R17's final top the figures are 23.8 ps
+  and 77.4 ps, with the worst path at -5.2 ps estimated and +10.3 ps
+  extracted. Detailed routing starts from -10 ps. Four per-layer settings
+  were tried, and the miss stands in `signoff/pending`.
 - DRC covers a sample of each die, because the `signoff` command checks
   ASAP7 layouts in 10 um windows, 36 of them or a fifth of the die,
   whichever is more: 36 of the bank's 98 windows and 240 of the top's

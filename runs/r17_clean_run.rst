@@ -87,8 +87,9 @@ Verdicts
      - ``--release``
      - SIGNOFF PASS, 30 checks
    * - ``musette_itp_b``
-     - ``--record``
-     - SIGNOFF PASS, 31 checks (``record`` wrote its figures)
+     - ``--record``, then ``--release``
+     - SIGNOFF PASS, 31 checks (``record`` wrote its figures), then SIGNOFF
+       PASS, 32 checks
 
 The sign-off figures are R16's: bank setup +7.5 ps and hold +10.0 ps, top
 setup +10.3 ps and hold +3.5 ps, power 26.19 mW and 217.0 mW, and the same
@@ -178,9 +179,9 @@ markers were not located one by one.
 Not run or open
 ---------------
 
-- ``musette_itp_b`` was run with ``--record``, since ``runs/signoff.csv``
-  held no figures of it, so it had no ``--release`` run. Its figures are now
-  in ``runs/signoff.csv``.
+- ``musette_itp_b`` was first run with ``--record``, since
+  ``runs/signoff.csv`` held no figures of it, and then with ``--release`` on
+  that record.
 - ``make signoff`` at this commit does not pass as a whole: the own check of
   the frozen clock wiring fails on revision B (27 of the bank's 440 clock
   nets and 7 of the top's 401 rewired, as in R16). R18 held the wiring and

@@ -23,8 +23,8 @@ checks pass on A's final netlists and databases (see
 
 Revision B, reached by ECO from the routed A databases, gives SIGNOFF PASS
 on the bank (`itp_bank_b`, 30 checks, under `--release`) and on the top
-(`musette_itp_b`, 31 checks, whose run wrote the first record of its
-figures), with 0.47% and 0.36% of the instances changed. It is still **not
+(`musette_itp_b`, 32 checks, under `--release` on the record that its
+first run wrote), with 0.47% and 0.36% of the instances changed. It is still **not
 signed off**, because the project's own check of the frozen clock wiring
 fails on both levels: the ECO route moves the wires of 27 of the bank's 440
 clock nets and 7 of the top's 401. Run R18 held the clock tree through the
@@ -80,7 +80,7 @@ and drop are estimates.
 | B-rule exposure | under 2% of each level | bank 0.23%, top 0.18% | | own count on R16 | met |
 | Coverage | 90% lines and branches | 100% and 100% (top 502 lines, 234 branches; bank 248 and 132) | same | R16 | met |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 (top bench), 29 of 30 and 20 of 20 (bank) | same | S4, S5, R16 | met |
-| Sign-off | SIGNOFF PASS | bank PASS, top PASS, both with `--release` | bank PASS with `--release`, top PASS (recorded, no `--release` run) | R17 | met; B's own wiring check open |
+| Sign-off | SIGNOFF PASS | bank PASS, top PASS, both with `--release` | bank PASS, top PASS, both with `--release` | R17 | met; B's own wiring check open |
 
 Known weaknesses
 ----------------

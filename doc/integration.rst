@@ -483,11 +483,22 @@ belong to them in that order.
 
 ASAP7 has one set of extraction rules, so the three SPEF files of a level
 hold the same parasitics and the corners differ only in the cell libraries.
-The bank's views are handed off too, for a flat analysis of the block. Note
-that the ``clk`` pin's clock tree path in the top's Liberty is 591.9 ps
-(rise, maximum) at SS but only 193.4 ps at TT and 158.2 ps at FF, below the
-register latencies in the clock table, so the chip should take the latency
-from that table rather than from those two views.
+The bank's views are handed off too, for a flat analysis of the block.
+
+The ``clk`` pin's ``max_clock_tree_path`` in the top's Liberty (R17) is
+597.0 ps (rise) at SS, but 433.1 ps (rise) and 198.1 ps (fall) at TT and
+154.3 ps (rise) at FF, below the register latencies in the clock table. The
+cause was traced in a session of one corner each on R17's final top, with
+the view's SDC and the bank's views: OpenSTA's ``write_timing_model`` sets
+the SDC's derates aside, takes the sink with the largest latency, a bank's
+internal clock tree path included, and writes only the network delay up to
+that sink. At SS the latest sink is a top register (626.9 ps with the 5%
+derate, 597.0 ps without). At FF it is ``u_bank4/clk``, 154.3 ps from the
+port, whose latency with the bank's own 185.6 ps is 339.9 ps, and the view
+gives 154.3 ps. The same holds for the fall edge at TT. The chip should
+take the latency from the clock table rather than from the views' clock
+tree paths. Only the clock tree path attributes were read in this trace,
+not the views' timing arcs.
 
 What rests on estimates
 -----------------------

@@ -127,6 +127,13 @@ Known weaknesses
   and 77.4 ps, with the worst path at -5.2 ps estimated and +10.3 ps
   extracted. Detailed routing starts from -10 ps. Four per-layer settings
   were tried, and the miss stands in `signoff/pending`.
+- The top's Liberty views give the `clk` pin a `max_clock_tree_path` at TT
+  and FF that is only the network delay to a bank's clock pin (154.3 ps at
+  FF, where that sink's latency with the bank's own tree is 339.9 ps), since
+  OpenSTA's `write_timing_model` leaves a block's internal clock tree path
+  out of the value it writes; at SS the value is a top register's (597.0 ps,
+  without the SDC's derate). `doc/integration.rst` (Views) gives the trace,
+  and the chip should take the latency from its clock table.
 - DRC covers a sample of each die, because the `signoff` command checks
   ASAP7 layouts in 10 um windows, 36 of them or a fifth of the die,
   whichever is more: 36 of the bank's 98 windows and 240 of the top's

@@ -12,9 +12,9 @@ behaviour are specified in the interface specification, and the floorplan and
 clocking are derived in the implementation plan.
 
 Each figure names its run. R11 built the bank and R13 the top; R16 built
-both again with the power grids of R15, and R17 built them once more from an
-empty build folder, byte for byte as R16. Their routed databases are
-revision A. Power and static IR drop are judged at the
+both again with the power grids of R15, and R17 and R19 built them once more,
+each from an empty build folder, byte for byte as R16. Their routed databases
+are revision A. Power and static IR drop are judged at the
 slow corner (SS, 0.63 V, 100 C) by runs R16 (bank) and
 R16 (top).
 
@@ -223,18 +223,19 @@ Clocks
    * - ``clk``
      - 1.176 ns (850 MHz), 10 ns in shift
      - south, M5, x = 287.676
-     - 549.1 ps and 314.1 ps over 29,356 registers (top's own 564.5 ps and
-       314.6 ps)
-     - 76.8 ps and 41.5 ps
+     - 548.2 ps and 313.3 ps over 29,356 registers (top's own 570.1 ps and
+       319.4 ps)
+     - 79.1 ps and 42.5 ps
    * - ``axi_clk``
      - 2.352 ns (``clk`` divided by 2), 10 ns in shift
      - east, M4, y = 80.460
-     - 611.3 ps and 307.2 ps over 71 registers
-     - 3.0 ps and 2.9 ps
+     - 619.8 ps and 310.8 ps over 71 registers
+     - 2.1 ps and 2.1 ps
 
-The latencies and spreads come from the project's flat timing check on the
-R11 bank inside the R13 top, with the banks' registers included. The SRAM
-clock pins lie 4.3 to 45.5 ps after the ``clk`` mean at SS. The 80 ps slew
+The latencies and spreads come from the project's flat timing check in run
+R19, on the revision A bank inside the revision A top, with the banks'
+registers included. The SRAM clock pins lie 8.7 to 42.9 ps after the ``clk``
+mean at SS. The 80 ps slew
 limit of the clock nets applies from the clock ports on, and sign-off drove
 them, like every input, with ``BUFx2_ASAP7_75t_R``. The ports load the chip's
 clock nets with 2.30 fF (``clk``) and 2.54 fF (``axi_clk``) in R13's SS view.
@@ -422,18 +423,18 @@ judges B with configurations of its own against the A databases.
    * - Instances added, resized or moved
      -
      - at most 3% of each level's A count: bank 0.47%, top 0.36%
-       (sign-off's count, R17)
+       (sign-off's count, R17 and R19)
    * - Setup, hold (FF), worst signal slew
-     - bank +7.5 ps, +10.0 ps, 154.7 ps; top +10.3 ps, +3.5 ps, 155.1 ps (R16, R17)
+     - bank +7.5 ps, +10.0 ps, 154.7 ps; top +10.3 ps, +3.5 ps, 155.1 ps (R16, R17, R19)
      - bank +7.7 ps, +5.1 ps, 120.0 ps; top +11.3 ps, +1.4 ps, within 120 ps
-       (R17, signed off)
+       (R17, R19; SIGNOFF PASS, with the own wiring check open)
 
 For the chip, B replaces A without any change to the floorplan, the power
 connection or the clock tree's cells. Only its netlist, parasitics, Liberty
 views and SDCs differ, and the chip must time B with B's SDCs, whose hold
 uncertainty and transition limits are the tighter ones. Note that B's ECO
 route moved the wires of 27 of the bank's 440 clock nets and 7 of the top's
-401 beside the nets that it touched (R17), so B's clock arrivals differ from
+401 beside the nets that it touched (R17, R19), so B's clock arrivals differ from
 A's by what those wires change, and B's own views carry them.
 
 Views
@@ -522,5 +523,5 @@ What rests on estimates
 - LVS holds each cell's layout to its library's and traces the metal and vias
   to every pin, supplies included. No devices are extracted.
 - The top's sign-off times each bank by its Liberty view. Timing across the
-  two levels is covered by the project's flat timing check (setup +5.3 ps at
-  SS, hold +6.4 ps at FF, on the R11 bank and the R13 top).
+  two levels is covered by the project's flat timing check (setup +3.9 ps at
+  SS, hold +3.5 ps at FF, on revision A's bank and top in run R19).

@@ -308,3 +308,12 @@ this table.
      - 0
      - bank 19 routing markers at sign-off (held clock wires against signal wires)
      - no clock net changed from A on either level; hold taken out again
+   * - R19
+     - both, A and B
+     - one ``make signoff`` from an empty build folder at ``4d28cb0``, verdicts under ``--release`` in the make; every A database as R16's; SIGNOFF PASS on all four
+     - +7.5 bank, +10.3 top; B +7.7 bank, +11.3 top
+     - 0
+     - +10.0 bank, +3.5 top (FF); B +5.1 bank, +1.4 top (10 ps uncertainty)
+     - 0
+     - 0 (stock markers only)
+     - B changed 0.47% (bank) and 0.36% (top) by sign-off's count; own B wiring check fails as in R16 (27 and 7 clock nets moved)

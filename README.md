@@ -13,31 +13,33 @@ the AXI4-Lite registers. The target is ASAP7 at 850 MHz.
 
 ![Routed top level](runs/img/routed_top_r16.png)
 
-Revision A of both levels is **signed off** at the slow corner. Run R17
+Revision A of both levels is **signed off** at the slow corner. Run R19
 built both levels and both revisions in one make from an empty build folder
-at commit `911b466`, and every A database came out byte for byte as in R16.
-`signoff run --release` gives SIGNOFF PASS on the bank (`itp_bank`, 29
-checks) and on the top (`musette_itp`, 31 checks), and the project's own
-checks pass on A's final netlists and databases (see
-`runs/r17_clean_run.rst`).
+at commit `4d28cb0`, and every A database came out byte for byte as in R16
+and R17. Its `signoff run --release` runs, which the make itself ran, give
+SIGNOFF PASS on the bank (`itp_bank`, 29 checks) and on the top
+(`musette_itp`, 31 checks), and the project's own checks pass on A's final
+netlists and databases (see `runs/r19_clean_make.rst`).
 
 Revision B, reached by ECO from the routed A databases, gives SIGNOFF PASS
-on the bank (`itp_bank_b`, 30 checks, under `--release`) and on the top
-(`musette_itp_b`, 32 checks, under `--release` on the record that its
-first run wrote), with 0.47% and 0.36% of the instances changed. It is still **not
-signed off**, because the project's own check of the frozen clock wiring
-fails on both levels: the ECO route moves the wires of 27 of the bank's 440
-clock nets and 7 of the top's 401. Run R18 held the clock tree through the
-ECO and kept every clock wire, but the held wires then broke spacing rules
-against the new signal wires, so B keeps R17's route and the miss stands in
-`signoff/pending`.
+under `--release` in the same make on the bank (`itp_bank_b`, 30 checks) and
+on the top (`musette_itp_b`, 32 checks), with 0.47% and 0.36% of the
+instances changed. It is still **not signed off**, because the project's own
+check of the frozen clock wiring fails on both levels: the ECO route moves
+the wires of 27 of the bank's 440 clock nets and 7 of the top's 401. Run R18
+held the clock tree through the ECO and kept every clock wire, but the held
+wires then broke spacing rules against the new signal wires, so B keeps the
+R16 route and the miss stands in `signoff/pending`.
 
-Release 1.0 is not named. `make signoff` at `911b466` ran every stage and
-own check without a stop, but its sign-off verdicts failed on a flag that
-`signoff` refuses (`--record` with `--release`) and were run again in the
-same build folder, and the frozen clock wiring of revision B is not met.
-The commits after `911b466` change the testbench, the documents and the
-records, not the flow, so R17's databases hold for them.
+Release 1.0 is commit `4d28cb0`, the commit of run R19, whose figures the
+table below gives, and it is **not signed off**. `make signoff` ran there
+from an empty build folder without a stop and without a target run by hand:
+the four sign-off configurations gave SIGNOFF PASS under `--release`, the
+own checks of revision A and the hand-off passed, and the make failed only
+on revision B's own check of the frozen clock wiring (`frozen_wires_b` in
+`signoff/pending`). The top's global-route estimate also misses its aim
+(`grt_estimate_top`), which no sign-off figure depends on. The commits
+after `4d28cb0` add the run's record and change documents only.
 
 The RTL is frozen at commit `5ee56f8` (see `doc/plan.rst`, RTL freeze). A
 later change of the RTL needs a reason from a report, a review finding or a
@@ -46,10 +48,10 @@ failing test, given in its commit.
 Targets and results
 -------------------
 
-Figures come from run R17 (`runs/r17_clean_run.rst`), which built both
+Figures come from run R19 (`runs/r19_clean_make.rst`), which built both
 levels and both revisions in one make from an empty build folder and gave
 R16's databases byte for byte, so R16's flow figures and records stand for
-it. Function figures come from runs S2 to S5, and the own checks ran on R17's
+it. Function figures come from runs S2 to S5, and the own checks ran on R19's
 databases. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV,
 hold also at the fast corner, on extracted parasitics. Revision B is judged
 with 10 ps of hold uncertainty and 120 ps of signal transition. SRAM timing
@@ -59,17 +61,17 @@ and drop are estimates.
 
 | Target | Specification | Revision A | Revision B | Run | State |
 | --- | --- | --- | --- | --- | --- |
-| Setup WNS, every mode | 0 ps or more | bank +7.5 ps, top +10.3 ps; flat +3.9 ps | bank +7.7 ps, top +11.3 ps; flat +4.7 ps | R16, R17, own flat timing | met |
-| Hold WNS, slow and fast | 0 ps or more, 5 ps uncertainty (B: 10 ps) | bank +10.0 ps, top +3.5 ps (fast); flat +3.5 ps (fast) | bank +5.1 ps, top +1.4 ps (fast); flat +1.4 ps (fast) | R16, R17, own flat timing | met |
-| Max transition, signal and clock | 160 ps (B: 120 ps), 80 ps | bank 154.7 ps, top 155.1 ps; clock pins at most 56.2 ps (top, TT), 21.2 ps (bank) | bank 120.0 ps (at the limit), top within 120 ps (sign-off's `electrical`) | R16, R17 | met |
-| Clock skew | 100 ps | flat over all `clk` registers 79.1 ps (slow), 42.5 ps (fast) over 29,356 registers; bank alone 15.0 ps at its ports | flat 77.7 ps (slow), 41.5 ps (fast) | own flat timing on R16 and R17 | met |
+| Setup WNS, every mode | 0 ps or more | bank +7.5 ps, top +10.3 ps; flat +3.9 ps | bank +7.7 ps, top +11.3 ps; flat +4.7 ps | R16, R19, own flat timing | met |
+| Hold WNS, slow and fast | 0 ps or more, 5 ps uncertainty (B: 10 ps) | bank +10.0 ps, top +3.5 ps (fast); flat +3.5 ps (fast) | bank +5.1 ps, top +1.4 ps (fast); flat +1.4 ps (fast) | R16, R19, own flat timing | met |
+| Max transition, signal and clock | 160 ps (B: 120 ps), 80 ps | bank 154.7 ps, top 155.1 ps; clock pins at most 56.2 ps (top, TT), 21.2 ps (bank) | bank 120.0 ps (at the limit), top within 120 ps (sign-off's `electrical`) | R16, R19 | met |
+| Clock skew | 100 ps | flat over all `clk` registers 79.1 ps (slow), 42.5 ps (fast) over 29,356 registers; bank alone 15.0 ps at its ports | flat 77.7 ps (slow), 41.5 ps (fast) | own flat timing on R16 and R19 | met |
 | Port registers from their level's mean arrival | 50 ps | bank 15.0 ps, top 30.2 ps | as A (clock tree frozen) | R16 | met |
-| Static IR drop at SS | 2% per rail: 0.5% bank, 1.5% top | bank 0.378% on VDD (2.38 mV), 0.413% on VSS (2.60 mV); top 0.814% on VDD (5.13 mV), 0.833% on VSS (5.25 mV); sums 1.19% and 1.25% | grid frozen; bank 0.378% and 0.413%, top 0.81% and 0.83% | R15, R16, R17 | met |
-| Power on the workload at SS | estimate, no limit | bank 26.19 mW, top 217.0 mW with its eight banks | bank 26.19 mW, top 217.0 mW | R16, R17 | recorded |
+| Static IR drop at SS | 2% per rail: 0.5% bank, 1.5% top | bank 0.378% on VDD (2.38 mV), 0.413% on VSS (2.60 mV); top 0.814% on VDD (5.13 mV), 0.833% on VSS (5.25 mV); sums 1.19% and 1.25% | grid frozen; bank 0.378% and 0.413%, top 0.81% and 0.83% | R15, R16, R19 | met |
+| Power on the workload at SS | estimate, no limit | bank 26.19 mW, top 217.0 mW with its eight banks | bank 26.19 mW, top 217.0 mW | R16, R19 | recorded |
 | SLVT share of cells | 32% at most | 0% (RVT and LVT only) | 0% | own cell-share check | met |
 | Hold buffers | 8% of cell area at most | bank 1.85%, top 2.42%, whole design 1.90% | bank 1.84%, top 2.44%, whole design 1.90% | own cell-share check | met |
-| Instances changed by the B ECO | 3% of each level at most | | bank 0.47% (62 added, 30 resized, 10 moved, by sign-off's frozen figures), top 0.36% by the same figures and 63 of 19,261 (0.33%) by the own count; the bank 92 (0.42%) by the own count | R16, R17, own count | met |
-| Frozen clock tree (B) | as revision A | | cells, places and sinks as A (sign-off's `frozen`); wires of 27 of the bank's 440 and 7 of the top's 401 clock nets moved by the ECO route | R17, R18, own wiring check | open |
+| Instances changed by the B ECO | 3% of each level at most | | bank 0.47% (62 added, 30 resized, 10 moved, by sign-off's frozen figures), top 0.36% by the same figures and 63 of 19,261 (0.33%) by the own count; the bank 92 (0.42%) by the own count | R16, R19, own count | met |
+| Frozen clock tree (B) | as revision A | | cells, places and sinks as A (sign-off's `frozen`); wires of 27 of the bank's 440 and 7 of the top's 401 clock nets moved by the ECO route | R17, R18, R19, own wiring check | open |
 | Lookup and training rate | 100% | 100% and 100% | same netlist function | S2, R16 | met |
 | Cells, bank and top | about 19,000 and 14,000 | 19,190 and 13,036 at synthesis | same | R16 | bank 1% over, top under |
 | Bank outline, utilization | 2:1, 52%, die at most 9,230 um2 | 134.028 x 68.850 um (9,227.8 um2, 1.95:1), 55.4% routed | frozen | R16 | met |
@@ -80,7 +82,7 @@ and drop are estimates.
 | B-rule exposure | under 2% of each level | bank 0.23%, top 0.18% | | own count on R16 | met |
 | Coverage | 90% lines and branches | 100% and 100% (top 502 lines, 234 branches; bank 248 and 132) | same | R16 | met |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 (top bench), 29 of 30 and 20 of 20 (bank) | same | S4, S5, R16 | met |
-| Sign-off | SIGNOFF PASS | bank PASS, top PASS, both with `--release` | bank PASS, top PASS, both with `--release` | R17 | met; B's own wiring check open |
+| Sign-off | SIGNOFF PASS | bank PASS, top PASS, both with `--release` | bank PASS, top PASS, both with `--release` | R19 | met; B's own wiring check open |
 
 Known weaknesses
 ----------------
@@ -103,8 +105,8 @@ Known weaknesses
   mutant-proofs` proves this on the arbiter (design review, row 30, run S5),
   and sign-off still counts it as a survivor.
 - Revision B's ECO route moves the wires of some clock nets beside the nets
-  that it touches (27 of the bank's 440 and 7 of the top's 401 in R16 and
-  R17). The tree's cells, places and sinks are unchanged, so sign-off's
+  that it touches (27 of the bank's 440 and 7 of the top's 401 in R16, R17
+  and R19). The tree's cells, places and sinks are unchanged, so sign-off's
   `frozen` check passes, but the project's own wiring check fails and stands
   in `signoff/pending`. Holding the clock nets as special wiring through the
   ECO kept every clock wire, but the router does not check corner spacing
@@ -138,7 +140,7 @@ Known weaknesses
   ASAP7 layouts in 10 um windows, 36 of them or a fifth of the die,
   whichever is more: 36 of the bank's 98 windows and 240 of the top's
   1,200. No level has had a full-die DRC. The top's stock markers rose
-  from 212,315 (R13) to 387,059 (R16, R17), all of it in via enclosure
+  from 212,315 (R13) to 387,059 (R16, R17, R19), all of it in via enclosure
   rules of the grid (V2 to V7) and M5 width, after R15 doubled the M6 to M8
   via stacks and gave the banks M5 straps (run R17).
 

@@ -318,7 +318,7 @@ check-floorplan-final: $(BANK)/final.odb $(TOP)/final.odb
 # side, and the summary fails when any step failed or wrote nothing.
 comma := ,
 CI := $(BUILD)/ci
-CI_STEPS := model vectors four-state four-state-bad mutant-proofs mutant-proofs-bad mutant-bench-bad function-top \
+CI_STEPS := model vectors four-state four-state-bad mutant-proofs mutant-proofs-bad mutant-bench-bad bench-scan-clock function-top \
   function-bank flow early-bank early-top floorplan floorplan-bad
 .PHONY: ci ci-steps $(addprefix ci-,$(CI_STEPS))
 
@@ -358,6 +358,9 @@ ci-mutant-proofs-bad:
 
 ci-mutant-bench-bad:
 	@$(call ci_result,mutant-bench-bad,$(MAKE) --no-print-directory mutant-bench-bad)
+
+ci-bench-scan-clock:
+	@$(call ci_result,bench-scan-clock,$(MAKE) --no-print-directory bench-scan-clock)
 
 ci-function-top:
 	@$(call ci_result,function-top,$(SIGNOFF) run signoff/musette_itp.toml -D bank_views=$(BANK)/abstract --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(BUILD)/signoff/ci-function-top)

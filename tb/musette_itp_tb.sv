@@ -18,6 +18,9 @@ module musette_itp_tb;
   localparam int BANK_SRAMS = 5;
   localparam int IDLE_EDGES = 10;
   localparam int WALK_EDGES = 130;
+  localparam int IDS = 64;
+  localparam int SCAN_EDGES = 16;
+  localparam int TAIL_EDGES = 200;
 
   // Clocks and resets
   logic clk;
@@ -68,7 +71,7 @@ module musette_itp_tb;
   logic [31:0] s_axi_rdata;
   logic [1:0] s_axi_rresp;
 
-  // Scan, held off
+  // Scan, raised only after the vectors
   logic scan_en;
   logic [SCAN_CHAINS-1:0] scan_in;
   logic [SCAN_CHAINS-1:0] scan_out;
@@ -137,16 +140,23 @@ module musette_itp_tb;
   realtime window_end;
 
   // Beats seen by the banks, by the edge that took them
-  int lookup_bank [0:MAX_CYCLES];
-  bit training_beat [0:MAX_CYCLES];
-  int training_bank [0:MAX_CYCLES];
-  bit repair_beat [0:MAX_CYCLES];
+  int lookup_bank [0:MAX_CYCLES + TAIL_EDGES];
+  int lookup_id [0:MAX_CYCLES + TAIL_EDGES];
+  bit training_beat [0:MAX_CYCLES + TAIL_EDGES];
+  int training_bank [0:MAX_CYCLES + TAIL_EDGES];
+  bit repair_beat [0:MAX_CYCLES + TAIL_EDGES];
+  int repair_id [0:MAX_CYCLES + TAIL_EDGES];
+  int repair_newest [0:MAX_CYCLES + TAIL_EDGES];
+  bit scan_high [0:MAX_CYCLES + TAIL_EDGES];
   int last_beat;
+  int newest_id;
+  int last_bank_beat [BANKS];
+  int queue_start [BANKS];
   bit reset_low;
   int first_reset;
   int walk_start;
   int walk_end;
-  longint unsigned sram_edges_seen;
+  longint unsigned bank_edges_seen [BANKS];
 
   function automatic logic [63:0] field(input int line, input int index);
     return vectors[HEADER + line * FIELDS + index];
@@ -276,26 +286,55 @@ module musette_itp_tb;
     return int'(pc[3:1] ^ pc[6:4] ^ pc[9:7]);
   endfunction
 
-  // Beats and reset level sampled at the edge that ends this cycle
+  // Beats, scan_en and reset level sampled at the edge that ends this cycle
   task automatic record_beats(input int edge_number);
     bit taken;
+    int bank;
     lookup_bank[edge_number] = -1;
     training_beat[edge_number] = itp_ready && tr_valid;
     training_bank[edge_number] = bank_of(tr_pc);
     repair_beat[edge_number] = itp_ready && rp_valid;
+    repair_id[edge_number] = int'(rp_id);
+    repair_newest[edge_number] = newest_id;
+    scan_high[edge_number] = scan_en;
     taken = fe_req_valid && fe_req_ready;
-    if (taken && !repair_beat[edge_number]) lookup_bank[edge_number] = bank_of(fe_req_pc);
+    lookup_id[edge_number] = int'(fe_req_id);
+    if (taken && !repair_beat[edge_number]) begin
+      lookup_bank[edge_number] = bank_of(fe_req_pc);
+      newest_id = int'(fe_req_id);
+    end
     if (taken || training_beat[edge_number] || repair_beat[edge_number]) last_beat = edge_number;
+
+    // Queue of each bank, drained once the bank has had no beat for IDLE_EDGES
+    if (lookup_bank[edge_number] >= 0) begin
+      bank = lookup_bank[edge_number];
+      if (edge_number - last_bank_beat[bank] >= IDLE_EDGES) queue_start[bank] = -1;
+      last_bank_beat[bank] = edge_number;
+    end
+    if (training_beat[edge_number]) begin
+      bank = training_bank[edge_number];
+      if (queue_start[bank] < 0 || edge_number - last_bank_beat[bank] >= IDLE_EDGES)
+        queue_start[bank] = edge_number + 4;
+      last_bank_beat[bank] = edge_number;
+    end
+
     if (!rst_n && !reset_low) begin
       reset_low = 1'b1;
       if (edge_number > walk_end) walk_start = edge_number + 3;
       if (first_reset < 0) first_reset = edge_number;
+      for (int index = 0; index < BANKS; index++) queue_start[index] = -1;
     end
     if (rst_n && reset_low) begin
       reset_low = 1'b0;
       walk_end = edge_number + WALK_EDGES;
     end
   endtask
+
+  // A repair cancels the lookups younger than its ID, with age counted back
+  // from the newest lookup taken before the repair
+  function automatic bit cancels(input int repair, input int id);
+    return ((repair_newest[repair] - id) & (IDS - 1)) < ((repair_newest[repair] - repair_id[repair]) & (IDS - 1));
+  endfunction
 
   // Banks whose clock must run at this edge
   function automatic logic [BANKS-1:0] banks_at_work(input int edge_number);
@@ -306,7 +345,7 @@ module musette_itp_tb;
       if (beat >= 0 && lookup_bank[beat] >= 0) begin
         last_edge = beat + 6;
         for (int repair = beat + 3; repair > beat; repair--) begin
-          if (repair_beat[repair]) last_edge = repair + 3;
+          if (repair_beat[repair] && cancels(repair, lookup_id[beat])) last_edge = repair + 3;
         end
         if (edge_number <= last_edge) banks[lookup_bank[beat]] = 1'b1;
       end
@@ -316,23 +355,81 @@ module musette_itp_tb;
     return banks;
   endfunction
 
-  // SRAM clock edges at this edge against the work of the banks
+  // A bank with no work of its own may still run while its update queue can
+  // hold a write, which the bench does not see: from the edge after a training
+  // entered it until the bound after the bank's last lookup or training
+  function automatic bit queue_may_hold(input int bank, input int edge_number);
+    return queue_start[bank] >= 0 && edge_number >= queue_start[bank]
+           && edge_number - last_bank_beat[bank] < IDLE_EDGES;
+  endfunction
+
+  // SRAM clock edges of each bank at this edge against its bank clock
   task automatic check_bank_clocks(input int edge_number);
-    longint unsigned edges;
+    longint unsigned edges [BANKS];
+    logic [BANKS-1:0] at_work;
     bit walking;
-    edges = fakeram7_128x64_clock::edges - sram_edges_seen;
-    sram_edges_seen = fakeram7_128x64_clock::edges;
+    string reason;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      edges[bank] = fakeram7_128x64_clock::bank_edges[bank] - bank_edges_seen[bank];
+      bank_edges_seen[bank] = fakeram7_128x64_clock::bank_edges[bank];
+    end
+    if (fakeram7_128x64_clock::stray_edges != 0)
+      fail($sformatf("edge %0d: %0d SRAM clock edges on SRAMs outside u_bank0 to u_bank7", edge_number,
+                     fakeram7_128x64_clock::stray_edges));
     if (first_reset < 0 || edge_number < first_reset + 3) return;
+
     walking = edge_number >= walk_start && (reset_low || edge_number <= walk_end);
-    if (walking && edges != BANKS * BANK_SRAMS)
-      fail($sformatf("edge %0d: %0d SRAM clock edges during reset and walk, not %0d", edge_number, edges,
-                     BANKS * BANK_SRAMS));
-    if (!walking && edges < BANK_SRAMS * $countones(banks_at_work(edge_number)))
-      fail($sformatf("edge %0d: %0d SRAM clock edges with %0d banks at work", edge_number, edges,
-                     $countones(banks_at_work(edge_number))));
-    if (!walking && edge_number - last_beat >= IDLE_EDGES && edges != 0)
-      fail($sformatf("edge %0d: %0d SRAM clock edges with no beat at the %0d edges before", edge_number, edges,
-                     IDLE_EDGES - 1));
+    at_work = banks_at_work(edge_number);
+    reason = "at work";
+    if (scan_high[edge_number]) reason = "with scan_en high";
+    if (walking) reason = "during reset and walk";
+    if (walking || scan_high[edge_number]) at_work = '1;
+
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (edges[bank] != 0 && edges[bank] != BANK_SRAMS)
+        fail($sformatf("edge %0d: bank %0d has %0d SRAM clock edges, not 0 or %0d", edge_number, bank,
+                       edges[bank], BANK_SRAMS));
+      if (at_work[bank] && edges[bank] == 0)
+        fail($sformatf("edge %0d: bank %0d clock stopped %s", edge_number, bank, reason));
+      if (!at_work[bank] && edges[bank] != 0 && !queue_may_hold(bank, edge_number))
+        fail($sformatf("edge %0d: bank %0d clock runs with no work and no queued write", edge_number, bank));
+    end
+  endtask
+
+  // Inputs after the vectors: no beat, both resets released
+  task automatic drive_idle();
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    fe_req_valid = 1'b0;
+    tr_valid = 1'b0;
+    rp_valid = 1'b0;
+    pv_valid = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b1;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b1;
+  endtask
+
+  // Once the bank clocks have stopped, scan_en is raised for SCAN_EDGES cycles.
+  // Outputs are no longer compared, and the run ends with it. Only +scan_tail
+  // runs it: in a netlist with the chains stitched, the raised scan_en shifts
+  // every flop, and the top's own assertions then fire on the banks' outputs.
+  task automatic scan_tail();
+    int scan_start;
+    scan_start = -1;
+    for (int edge_number = cycles; edge_number < cycles + TAIL_EDGES; edge_number++) begin
+      @(posedge clk);
+      #(period_ns * 0.1);
+      if (scan_start < 0 && !reset_low && edge_number > walk_end && edge_number - last_beat >= IDLE_EDGES)
+        scan_start = edge_number + 2;
+      scan_en = scan_start >= 0 && edge_number + 1 >= scan_start && edge_number + 1 < scan_start + SCAN_EDGES;
+      #(period_ns * 0.8);
+      check_bank_clocks(edge_number);
+      if (scan_start >= 0 && edge_number + 1 == scan_start + SCAN_EDGES) return;
+      record_beats(edge_number + 1);
+    end
+    fail($sformatf("bank clocks not idle within %0d edges after the vectors", TAIL_EDGES - SCAN_EDGES));
   endtask
 
   // Setup
@@ -347,11 +444,16 @@ module musette_itp_tb;
     window_start = 0;
     window_end = 0;
     last_beat = -IDLE_EDGES;
+    newest_id = 0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      last_bank_beat[bank] = -IDLE_EDGES;
+      queue_start[bank] = -1;
+      bank_edges_seen[bank] = 0;
+    end
     reset_low = 1'b0;
     first_reset = -1;
     walk_start = 0;
     walk_end = -1;
-    sram_edges_seen = 0;
     if (!$value$plusargs("period_ns=%f", period_ns)) fail("needs +period_ns");
     if (period_ns <= 0.0) fail("bad +period_ns");
     if (!$value$plusargs("test=%s", test)) fail("needs +test=NAME");
@@ -387,12 +489,14 @@ module musette_itp_tb;
       @(posedge clk);
       #(period_ns * 0.1);
       if (line + 1 < cycles) drive(line + 1);
+      else drive_idle();
       #(period_ns * 0.8);
       compare(line);
       mark(line);
       check_bank_clocks(line);
-      if (line + 1 < cycles) record_beats(line + 1);
+      record_beats(line + 1);
     end
+    if ($test$plusargs("scan_tail")) scan_tail();
     $display("FIGURE cycles %0d", cycles);
     figures();
     $display("BENCH PASS");
@@ -402,8 +506,8 @@ module musette_itp_tb;
   // Watchdog
   initial begin
     wait (loaded);
-    #(period_ns * (cycles + 200));
-    fail($sformatf("watchdog: run %s did not finish in %0d cycles", test, cycles + 200));
+    #(period_ns * (cycles + TAIL_EDGES + 200));
+    fail($sformatf("watchdog: run %s did not finish in %0d cycles", test, cycles + TAIL_EDGES + 200));
   end
 
 endmodule

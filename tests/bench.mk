@@ -12,7 +12,7 @@ BENCH_RTL := $(shell $(BENCH_PYTHON) -c 'import json; print(" ".join(json.load(o
 BENCH_TB := tb/fakeram7_128x64.sv tb/musette_itp_tb.sv
 BENCH_VFLAGS := --binary --timing -j $(BENCH_JOBS) --top-module musette_itp_tb -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: vectors vectors-check bench workload-depths
+.PHONY: vectors vectors-check bench bench-scan-clock workload-depths
 
 # Vectors from the reference model, committed
 vectors:
@@ -40,7 +40,7 @@ $(BENCH_DIR)/obj/Vmusette_itp_tb: design.json $(BENCH_RTL) $(BENCH_TB)
 	  > $(BENCH_DIR)/build.log 2>&1 || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
 
 # Every run, each judged by its last line; a failing run does not stop the others
-bench: $(BENCH_DIR)/obj/Vmusette_itp_tb
+bench: $(BENCH_DIR)/obj/Vmusette_itp_tb bench-scan-clock
 	@rm -f $(BENCH_DIR)/summary.txt; failed=0; total_start=$$(date +%s.%N); \
 	for run in $(BENCH_RUNS); do \
 	  start=$$(date +%s.%N); \
@@ -80,3 +80,15 @@ workload-depths:
 	    | tee -a $(BENCH_DIR)/depths.txt; \
 	done; \
 	! grep -q FAIL $(BENCH_DIR)/depths.txt
+
+# Bank clocks with scan_en raised after a run, on the RTL only. Sign-off's
+# runs leave this tail out, since it shifts the chains of a netlist.
+BENCH_SCAN_RUN := same_branch
+
+bench-scan-clock: $(BENCH_DIR)/obj/Vmusette_itp_tb
+	@$(BENCH_DIR)/obj/Vmusette_itp_tb +test=$(BENCH_SCAN_RUN) +scan_tail +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(BENCH_DIR)/scan_clock.log 2>&1; \
+	last=$$(grep -v '^- ' $(BENCH_DIR)/scan_clock.log | tail -1); \
+	if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/scan_clock.log; then \
+	  echo "bench-scan-clock: PASS, run $(BENCH_SCAN_RUN) with scan_en raised at its end"; \
+	else echo "bench-scan-clock: FAIL, $$(grep -m1 'BENCH FAIL' $(BENCH_DIR)/scan_clock.log)"; exit 1; fi

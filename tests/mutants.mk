@@ -41,25 +41,31 @@ walk-row-proof:
 	  || { tail -5 $(MUTANT_PROOFS)/walk_row_$(WALK_ROW_CASE).log; exit 1; }
 	@grep -q "DONE ($(WALK_ROW_DONE)" $(MUTANT_PROOFS)/walk_row_$(WALK_ROW_CASE).log
 
-# Bench runs on copies of the RTL that carry one of the bank's survivors, each with
-# the run that holds its scenario
+# Bench runs on copies of the RTL that carry one of the bank's survivors or a
+# fault of the bank clocks, each with the run that holds its scenario and, for
+# the clock faults, a word that the first failure must name. A run may add
+# plusargs after a '+'.
 MUTANT_BENCH ?= build/mutant_bench
-MUTANT_BENCH_CASES := drop_pointer_bit3:repair way2_slot4:queue
+MUTANT_BENCH_CASES := drop_pointer_bit3:repair way2_slot4:queue \
+  bank_clock_neighbour:same_branch:bank scan_enable_dropped:same_branch+scan_tail:scan_en
 .PHONY: mutant-bench-bad
 
 # Each copy must fail its run on a bench check, not on a build error or a crash
 mutant-bench-bad:
 	@failed=0; for case in $(MUTANT_BENCH_CASES); do \
-	  name=$${case%%:*}; run=$${case##*:}; dir=$(MUTANT_BENCH)/$$name; \
+	  name=$${case%%:*}; rest=$${case#*:}; run=$${rest%%:*}; word=$${rest#$$run}; word=$${word#:}; \
+	  dir=$(MUTANT_BENCH)/$$name; \
 	  rm -rf $$dir; mkdir -p $$dir/rtl; cp $(BENCH_RTL) $$dir/rtl/; \
 	  sed -i -f tests/cases/mutants/$$name.sed $$dir/rtl/*.sv; \
 	  changed=$$(for file in $(BENCH_RTL); do cmp -s $$file $$dir/$$file || echo $$file; done); \
 	  if [ -z "$$changed" ]; then echo "mutant-bench-bad: $$name changed no file"; exit 1; fi; \
 	  $(BENCH_VERILATOR) $(BENCH_VFLAGS) -Mdir $$dir/obj $(addprefix $$dir/,$(BENCH_RTL)) $(BENCH_TB) \
 	    > $$dir/build.log 2>&1 || { tail -30 $$dir/build.log; exit 1; }; \
-	  $$dir/obj/Vmusette_itp_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$dir/$$run.log 2>&1; \
-	  if grep -q 'BENCH FAIL' $$dir/$$run.log; then \
-	    echo "mutant-bench-bad: $$name, run $$run: $$(grep -m1 'BENCH FAIL' $$dir/$$run.log)"; \
-	  else echo "mutant-bench-bad: $$name passed run $$run"; failed=1; fi; \
+	  $$dir/obj/Vmusette_itp_tb +test=$$(echo $$run | sed 's/+/ +/g') +period_ns=$(BENCH_PERIOD_NS) > $$dir/$$run.log 2>&1; \
+	  first=$$(grep -m1 'BENCH FAIL' $$dir/$$run.log); \
+	  if [ -z "$$first" ]; then echo "mutant-bench-bad: $$name passed run $$run"; failed=1; \
+	  elif [ -n "$$word" ] && ! echo "$$first" | grep -qw -- "$$word"; then \
+	    echo "mutant-bench-bad: $$name, run $$run failed elsewhere than on $$word: $$first"; failed=1; \
+	  else echo "mutant-bench-bad: $$name, run $$run: $$first"; fi; \
 	done; \
 	test $$failed -eq 0

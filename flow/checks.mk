@@ -1,6 +1,7 @@
-# Flat timing, cell shares and the B count on the final databases of both levels
+# Flat timing, cell shares and the B count on the final databases of both
+# levels, and the top's figures for chip integration
 .PHONY: flat-timing flat-timing-bad cell-share cell-share-bad
-.PHONY: b-exposure-final b-exposure-final-bank b-exposure-final-top
+.PHONY: b-exposure-final b-exposure-final-bank b-exposure-final-top integration-top
 
 CHECKS := $(BUILD)/checks
 
@@ -35,6 +36,24 @@ flat-timing-bad:
 	grep -q "^FAIL flat.hold.func.slow" $(CHECKS)/flat_timing_bad/summary.txt
 	grep -q "^FAIL flat.skew.func.slow.clk" $(CHECKS)/flat_timing_bad/summary.txt
 	@echo "flat-timing-bad: the short margins and the slow bank tree were found"
+
+# Figures for chip integration: crossings between the clocks, input paths
+# and port registers, in the functional mode at both corners. They are only
+# reported, and the target fails when one can't be measured.
+INTEGRATION_DIR ?= $(TOP)/reports
+
+integration-top:
+	@mkdir -p $(INTEGRATION_DIR)
+	@for corner in slow fast; do \
+	  report=$(INTEGRATION_DIR)/integration_$$corner.txt; \
+	  rm -f $$report; \
+	  $(FLOW_ENV) FLOW_CORNERS=$$corner BLOCK_LIBS_SLOW=$(FINAL_BANK_LIB_SLOW) BLOCK_LIBS_FAST=$(FINAL_BANK_LIB_FAST) \
+	    SIGNOFF_MODE=func IN_DB=$(FINAL_TOP_DB) SPEF=$(subst {corner},$$corner,$(FINAL_TOP_SPEF)) \
+	    SDC_FILES="$(FINAL_TOP_SDC)" REPORT=$$report $(run_openroad) flow/top/integration.tcl \
+	    > $(INTEGRATION_DIR)/integration_$$corner.log 2>&1 \
+	    || { grep -E "ERROR|Error" $(INTEGRATION_DIR)/integration_$$corner.log | head; rm -f $$report; exit 1; }; \
+	done
+	@cat $(INTEGRATION_DIR)/integration_slow.txt $(INTEGRATION_DIR)/integration_fast.txt
 
 # SLVT and hold-buffer shares
 CELL_SHARE = $(OPENROAD) -python -exit flow/checks/cell_share.py

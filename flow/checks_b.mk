@@ -1,6 +1,6 @@
 # Own checks of revision B, on the B databases and netlists of both levels
 .PHONY: own-checks-b b-settings b-settings-bad scan-shift-b flat-timing-b cell-share-b check-floorplan-b
-.PHONY: eco-count-b eco-count-bad frozen-wires-b frozen-wires-bad
+.PHONY: eco-count-b eco-count-bad frozen-wires-b frozen-wires-bad integration-top-b
 
 # Revision B's builds and constraints
 # Each B SDC is read after its level's A SDC, as in the B configurations.
@@ -15,7 +15,8 @@ B_TOP_SDCS = $(TOP_SDC) $(B_TOP_SDC)
 B_THREADS ?= 2
 CHECKS_B := $(BUILD)/checks_b
 
-OWN_CHECKS_B := b-settings scan-shift-b flat-timing-b cell-share-b eco-count-b frozen-wires-b check-floorplan-b
+OWN_CHECKS_B := b-settings scan-shift-b flat-timing-b cell-share-b eco-count-b frozen-wires-b check-floorplan-b \
+  integration-top-b
 
 # Every check runs, one after the other within the thread count, and the
 # target fails when any did
@@ -67,6 +68,14 @@ flat-timing-b: $(CHECKS_B)/musette_itp_b_flat.sdc
 	  FINAL_BANK_NETLIST=$(B_BANK)/final.v FINAL_TOP_NETLIST=$(B_TOP)/final.v \
 	  FINAL_BANK_SPEF='$(B_BANK)/final_{corner}.spef' FINAL_TOP_SPEF='$(B_TOP)/final_{corner}.spef' \
 	  FINAL_TOP_SDC=$(CHECKS_B)/musette_itp_b_flat.sdc
+
+# Integration figures of the B top with the B bank's views
+INTEGRATION_DIR_B ?= $(B_TOP)/reports
+
+integration-top-b:
+	$(MAKE) --no-print-directory integration-top INTEGRATION_DIR=$(INTEGRATION_DIR_B) FINAL_TOP_DB=$(B_TOP)/final.odb \
+	  FINAL_TOP_SPEF='$(B_TOP)/final_{corner}.spef' FINAL_TOP_SDC="$(B_TOP_SDCS)" \
+	  FINAL_BANK_LIB_SLOW=$(B_BANK)/views/itp_bank_slow.lib FINAL_BANK_LIB_FAST=$(B_BANK)/views/itp_bank_fast.lib
 
 cell-share-b:
 	$(MAKE) --no-print-directory cell-share CHECKS=$(CHECKS_B) FINAL_BANK_DB=$(B_BANK)/final.odb FINAL_TOP_DB=$(B_TOP)/final.odb

@@ -29,6 +29,20 @@ link_design -no_black_boxes musette_itp
 set banks [get_cells -filter "ref_name == itp_bank" *]
 if {[llength $banks] != 8} { error "flat_timing: expected eight itp_bank copies, found [llength $banks]" }
 
+# Parasitics of both levels
+proc read_parasitics {banks} {
+  read_spef $::env(TOP_SPEF)
+  foreach bank $banks {
+    read_spef -path [get_full_name $bank] $::env(BANK_SPEF)
+  }
+}
+
+# Parasitics before the constraints
+# The SDC picks the register that port delays count from by its clock
+# arrival, so the wires are annotated first. They are read again after it,
+# since the timer takes in the SDC's port loads only on a fresh read.
+read_parasitics $banks
+
 # Constraints
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -57,13 +71,8 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
 group_path -name input_ports -from [all_inputs -no_clocks]
 group_path -name output_ports -to [all_outputs]
 
-# Parasitics
-# The SDC is read first, so that its port loads are in place when the
-# parasitics are annotated.
-read_spef $::env(TOP_SPEF)
-foreach bank $banks {
-  read_spef -path [get_full_name $bank] $::env(BANK_SPEF)
-}
+# Parasitics with the port loads
+read_parasitics $banks
 
 # Drivers without parasitics
 # A port bit that the bank leaves unused has a driver but no load and no net

@@ -2,7 +2,7 @@
 
 // Clock edges of the SRAMs by bank, which the top-level testbench reads
 package fakeram7_128x64_clock;
-  longint unsigned bank_edges [8] = '{default: 0};
+  longint unsigned bank_edges [0:7];
   longint unsigned stray_edges = 0;
 
   // Bank number from the instance path, which holds u_bank0 to u_bank7 in the

@@ -46,18 +46,14 @@ endef
 # other wires, apart from a few beside the touched nets. Those moved wires
 # took three bank nets up to 1.2 ps over 120 ps, so A's ECO stage extracts
 # the routed B database and mends what misses there, again only on the nets
-# over a limit. Every stage holds the clock tree: repair resizes none of its
-# cells and sinks, and the router keeps its wires, which it would otherwise
-# move as well (27 bank and 7 top clock nets in R16).
+# over a limit.
 # Arguments: level folder, A's folder, other built inputs, environment.
 define b_level
-$(eval $(call b_stage,$(1),repaired,$(2)/final.odb $(3),eco/hold_clock_tree.tcl,$(REPAIR_CORNERS) $(B_REPAIR_SETTINGS),\
-  IN_DB=$(2)/final.odb IN_SPEF=$(2)/final $(4) $(B_REPAIR_SETTINGS) HELD_STAGE_SCRIPT=eco/repair.tcl,\
-  eco/repair.tcl $(2)/final_slow.spef $(2)/final_fast.spef))
-$(eval $(call b_stage,$(1),routed,$(1)/repaired.odb,eco/hold_clock_tree.tcl,,\
-  IN_DB=$(1)/repaired.odb HELD_STAGE_SCRIPT=flow/detail_route.tcl $(4),flow/detail_route.tcl))
-$(eval $(call b_stage,$(1),eco,$(1)/routed.odb $(3),eco/hold_clock_tree.tcl,SLEW_MARGIN=$(B_SLEW_MARGIN),\
-  IN_DB=$(1)/routed.odb SLEW_MARGIN=$(B_SLEW_MARGIN) HELD_STAGE_SCRIPT=flow/eco.tcl $(4),flow/eco.tcl))
+$(eval $(call b_stage,$(1),repaired,$(2)/final.odb $(3),eco/repair.tcl,$(REPAIR_CORNERS) $(B_REPAIR_SETTINGS),\
+  IN_DB=$(2)/final.odb IN_SPEF=$(2)/final $(4) $(B_REPAIR_SETTINGS),$(2)/final_slow.spef $(2)/final_fast.spef))
+$(eval $(call b_stage,$(1),routed,$(1)/repaired.odb,flow/detail_route.tcl,,IN_DB=$(1)/repaired.odb $(4)))
+$(eval $(call b_stage,$(1),eco,$(1)/routed.odb $(3),flow/eco.tcl,SLEW_MARGIN=$(B_SLEW_MARGIN),\
+  IN_DB=$(1)/routed.odb SLEW_MARGIN=$(B_SLEW_MARGIN) $(4)))
 $(eval $(call b_stage,$(1),final,$(1)/eco.odb $(3),flow/final.tcl,,IN_DB=$(1)/eco.odb OUT_DIR=$(1) $(4)))
 endef
 

@@ -12,11 +12,11 @@ behaviour are specified in the interface specification, and the floorplan and
 clocking are derived in the implementation plan.
 
 Each figure names its run. R11 built the bank and R13 the top; R16 built
-both again with the power grids of R15, and R17 and R19 built them once more,
-each from an empty build folder, byte for byte as R16. Their routed databases
-are revision A. Power and static IR drop are judged at the
-slow corner (SS, 0.63 V, 100 C) by runs R16 (bank) and
-R16 (top).
+both again with the power grids of R15, and R17, R19 and R21 built them once
+more, each from an empty build folder, byte for byte as R16. Their routed
+databases are revision A, and release 1.0 is the databases of R19. Power
+and static IR drop are judged at the slow corner (SS, 0.63 V, 100 C) by
+runs R16 (bank) and R16 (top).
 
 Outline and placement
 ---------------------
@@ -244,10 +244,35 @@ clock nets with 2.30 fF (``clk``) and 2.54 fF (``axi_clk``) in R13's SS view.
 a clock generated from the ``clk`` port, divided by 2, with no delay between
 the two ports, so the block is closed on the assumption that every rising
 edge of ``axi_clk`` reaches its port together with a rising edge of ``clk``.
-The crossings between the two clocks are ordinary timed paths. In R13 their
-worst slacks were +44.8 ps for setup from ``clk`` to ``axi_clk`` (SS) and
-+53.1 ps for hold in the same direction (FF), and the other direction had
-+620.3 ps and +53.3 ps. Any offset between the edges at the two ports comes
+The crossings between the two clocks are ordinary timed paths. Their worst
+slacks, measured by ``make integration-top`` and ``make integration-top-b``
+on the final databases of release 1.0 (run R19), run by hand outside a make,
+are given below. The make of run R21 gave the same figures for revision A,
+whose databases are R19's. The worst setup path
+from ``clk`` to ``axi_clk`` runs from ``repair_id[3]`` to ``s_axi_rdata[5]``,
+and the worst in the other direction from ``write_word[5]`` to
+``u_registers.hits[3]``, an AXI write that clears a counter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Setup (SS), A
+     - Hold (FF), A
+     - Setup (SS), B
+     - Hold (FF), B
+   * - ``clk`` to ``axi_clk``
+     - +34.6 ps
+     - +50.6 ps
+     - +38.7 ps
+     - +45.4 ps
+   * - ``axi_clk`` to ``clk``
+     - +291.3 ps
+     - +57.0 ps
+     - +291.2 ps
+     - +51.7 ps
+
+Any offset between the edges at the two ports comes
 out of these figures, so the chip clock tree must hold it well below them.
 If ``axi_clk`` comes late it eats the hold slack, and if it comes early, the
 setup slack.
@@ -385,11 +410,87 @@ drove each input with ``BUFx2_ASAP7_75t_R`` and loaded each output with
 
 The specification gives ``itp_ready`` and the scan ports no budget, so they
 take the 470 ps of the fetch ports. The budgets leave little to spare inside
-the block. In R13 the worst input path had +16.1 ps of setup slack
-(``rp_id[2]`` to ``repair_at_retired``, SS), and the worst hold slacks at
-the inputs were +9.4 ps (``s_axi_wvalid``) and +9.5 ps (``pv_valid``) at FF.
-The chip must therefore meet the budgets in full at every corner. The port
-registers sit within 30.8 ps of the mean clock arrival (R13).
+the block. On the databases of release 1.0 (run R19) the worst input path
+of revision A had +11.6 ps of setup slack (``rp_id[2]`` to
+``repair_at_retired``, SS), and the worst hold slacks at the inputs were
++8.4 ps (``s_axi_wvalid``) and +9.3 ps (``pv_valid``) at FF. Revision B, with
+its 10 ps of hold uncertainty, had +11.9 ps on the same setup path and
++3.4 ps and +4.4 ps at the same ports. The chip must therefore meet the
+budgets in full at every corner. The port registers sit within 30.2 ps (SS)
+and 20.7 ps (FF) of their clock's mean arrival at the top's own registers
+in revision A, and within 30.1 ps and 20.7 ps in revision B (R19).
+
+Hold at the inputs in flat timing
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+When the chip times the block flat, the banks' registers count in the mean
+clock arrival. ``clk`` then arrives at 548.2 ps (SS) and 313.3 ps (FF) on
+average (section Clocks), which is 21.9 ps and 6.1 ps earlier than at the
+top's own registers, from which sign-off counts the budgets. The inputs
+therefore have less hold margin flat than sign-off reports. Three ports have
+the least, and each of them feeds a single register. With the budget's hold
+of 0 ps counted from the flat mean arrival, revision A passes them. In
+revision B, whose hold uncertainty is 10 ps, ``pv_valid`` misses by 0.1 ps
+at FF, so the chip must hold it at least 0.1 ps past the flat mean arrival
+of ``clk``.
+
+The table gives the flat hold slack of each port with 0 ps of hold from the
+flat mean, and the hold that the port needs counted from the ``clk`` edge at
+the block's ``clk`` pin, which is the earliest time after that edge at which
+the input may change. The second figure includes the block's derates and the
+revision's hold uncertainty, with the data port and ``clk`` both driven by
+``BUFx2_ASAP7_75t_R`` as at sign-off. The figures come from the databases of
+release 1.0 (run R19), timed flat with the extracted parasitics of the top
+and of all eight banks in sessions of their own, outside the project's
+checks. The flat timing check of R21 gives the same +4.8 ps and +4.0 ps for
+revision A.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 10 24 26
+
+   * - Port
+     - Register
+     - Revision
+     - Hold slack from the flat mean, SS and FF
+     - Hold from the ``clk`` edge at the ``clk`` pin, SS and FF
+   * - ``pv_valid``
+     - ``level_valid``
+     - A
+     - +4.8 ps, +4.0 ps
+     - 502.5 ps, 286.5 ps
+   * - ``pv_valid``
+     - ``level_valid``
+     - B
+     - +0.3 ps, -0.1 ps
+     - 507.1 ps, 291.3 ps
+   * - ``rp_target[30]``
+     - ``repair_target[30]``
+     - A
+     - +19.3 ps, +6.3 ps
+     - 488.0 ps, 284.3 ps
+   * - ``rp_target[30]``
+     - ``repair_target[30]``
+     - B
+     - +14.7 ps, +2.0 ps
+     - 492.7 ps, 289.1 ps
+   * - ``tr_target[32]``
+     - ``train_target[32]``
+     - A
+     - +21.5 ps, +6.7 ps
+     - 485.8 ps, 283.8 ps
+   * - ``tr_target[32]``
+     - ``train_target[32]``
+     - B
+     - +17.3 ps, +2.7 ps
+     - 490.1 ps, 288.5 ps
+
+Until run R19 the project's flat timing check showed these ports 7 to 8 ps
+worse (-3.2 ps at SS and -2.7 ps at FF in revision A). It picked the register
+whose arrival stands for the flat mean before it read the parasitics, and
+with the wires annotated that register (``u_bank0/b3_base_set[4]``) lies
+7.9 ps (SS) and 7.2 ps (FF) before the mean. The check now reads the
+parasitics first.
 
 Revisions A and B
 -----------------

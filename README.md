@@ -29,7 +29,8 @@ check of the frozen clock wiring fails on both levels: the ECO route moves
 the wires of 27 of the bank's 440 clock nets and 7 of the top's 401. Run R18
 held the clock tree through the ECO and kept every clock wire, but the held
 wires then broke spacing rules against the new signal wires, so B keeps the
-R16 route and the miss stands in `signoff/pending`.
+R16 route and the miss stands in `signoff/pending`. A fourth attempt (runs
+R20 and R21) missed in the same way.
 
 Release 1.0 is commit `4d28cb0`, the commit of run R19, whose figures the
 table below gives, and it is **not signed off**. `make signoff` ran there
@@ -39,7 +40,25 @@ own checks of revision A and the hand-off passed, and the make failed only
 on revision B's own check of the frozen clock wiring (`frozen_wires_b` in
 `signoff/pending`). The top's global-route estimate also misses its aim
 (`grt_estimate_top`), which no sign-off figure depends on. The commits
-after `4d28cb0` add the run's record and change documents only.
+after `4d28cb0` change the testbench, the own checks and the documents, and
+leave every stage of the flow as it was there.
+
+Release 1.1 has not been made. It was to hold revision B's clock wiring
+to A's and pass one `make signoff` as a whole. Its make, run R21 at commit
+`e351b48`, rebuilt revision A byte for byte as R19 and gave SIGNOFF PASS on
+the A bank and the A top under `--release`, with R19's figures. It held B's
+clock tree through the bank's ECO, and no clock wire of the bank moved, but
+the B bank failed
+sign-off on the same 19 corner-spacing and end-of-line markers as R18, and
+the make was stopped before B's top, which its slower held routes left for
+after the end of the session. The own checks of A failed on the four-state
+run, whose SRAM model Icarus could not compile (fixed in `fd3d016`). The B
+flow is back at release 1.0's route (`b0c2b30`), `frozen_wires_b` stays in
+`signoff/pending`, and release 1.0 stays the current release. Since
+`4d28cb0` the testbench checks each bank's clock bank by bank and the
+`scan_en` term, the own checks report the top's figures for chip
+integration, and the flat timing check counts the port delays from the
+mean arrival on annotated wires.
 
 The RTL is frozen at commit `5ee56f8` (see `doc/plan.rst`, RTL freeze). A
 later change of the RTL needs a reason from a report, a review finding or a
@@ -71,7 +90,7 @@ and drop are estimates.
 | SLVT share of cells | 32% at most | 0% (RVT and LVT only) | 0% | own cell-share check | met |
 | Hold buffers | 8% of cell area at most | bank 1.85%, top 2.42%, whole design 1.90% | bank 1.84%, top 2.44%, whole design 1.90% | own cell-share check | met |
 | Instances changed by the B ECO | 3% of each level at most | | bank 0.47% (62 added, 30 resized, 10 moved, by sign-off's frozen figures), top 0.36% by the same figures and 63 of 19,261 (0.33%) by the own count; the bank 92 (0.42%) by the own count | R16, R19, own count | met |
-| Frozen clock tree (B) | as revision A | | cells, places and sinks as A (sign-off's `frozen`); wires of 27 of the bank's 440 and 7 of the top's 401 clock nets moved by the ECO route | R17, R18, R19, own wiring check | open |
+| Frozen clock tree (B) | as revision A | | cells, places and sinks as A (sign-off's `frozen`); wires of 27 of the bank's 440 and 7 of the top's 401 clock nets moved by the ECO route; held through the ECO, the bank kept all 440, but its sign-off failed on 19 routing markers | R17, R18, R19, R20, R21, own wiring check | open |
 | Lookup and training rate | 100% | 100% and 100% | same netlist function | S2, R16 | met |
 | Cells, bank and top | about 19,000 and 14,000 | 19,190 and 13,036 at synthesis | same | R16 | bank 1% over, top under |
 | Bank outline, utilization | 2:1, 52%, die at most 9,230 um2 | 134.028 x 68.850 um (9,227.8 um2, 1.95:1), 55.4% routed | frozen | R16 | met |
@@ -109,12 +128,31 @@ Known weaknesses
   and R19). The tree's cells, places and sinks are unchanged, so sign-off's
   `frozen` check passes, but the project's own wiring check fails and stands
   in `signoff/pending`. Holding the clock nets as special wiring through the
-  ECO kept every clock wire, but the router does not check corner spacing
+  ECO keeps every clock wire, but the router does not check corner spacing
   and end-of-line rules against special wiring, and the bank failed sign-off
-  on 19 such markers (run R18).
-- The bank-clock check of the testbench counts the SRAM clock edges of all
-  banks together, so a bank clocked in place of another is not seen, and it
-  does not check the `scan_en` term (run S4).
+  on 19 such markers in runs R18 and R21. Run in the route's own session
+  after each held route, the router's check found only one of them, where
+  the same check in a new session on the final database finds 20, and a
+  wider-spacing rule and obstructions did not move that one (runs R20,
+  R21).
+  On a single try, routing that net with the marker's clock net as regular
+  wiring cleared it and kept the clock wire, but inside the stage the same
+  step stopped on the router's guide check (run R20). The held flow also
+  makes B's stages about twice as slow, and it stands at `e351b48`, out of
+  the flow.
+- The testbench checks each bank's clock bank by bank, and the `scan_en`
+  term in one run of its own on the RTL (`make bench-scan-clock`), since
+  raising `scan_en` shifts the chains of a netlist and sign-off's gate-level
+  runs cannot take it. While a bank's update queue may still hold a write,
+  the check allows its clock to run or stop, because the bench does not see
+  the queue, so a bank that stops with a write pending, or runs a few edges
+  too long after a training, is not seen. The gate closing again after
+  `scan_en` falls is not checked.
+- The flat timing check picks the register whose arrival stands for the
+  flat mean on annotated wires, but in shift mode it does so while the SDC
+  still holds the bank clock gates' test pins, so most bank registers are
+  unclocked at that moment. Its shift-mode port figures, which it reports
+  and does not judge, are therefore about 12 ps optimistic for hold.
 - The six-line block that holds assertions off until the first reset repeats
   in six RTL modules. The RTL is frozen, so it stays. The two mutant proof
   harnesses in `tests/cases/mutants/` repeat the same block and each copy
@@ -158,21 +196,21 @@ alone.
 | Command | What it does |
 | --- | --- |
 | `bash .ci/run` | The test command: installs what it needs and runs `make ci` |
-| `make ci` | Model tests, vector check, the four-state run and its bad case, the mutant proofs and their bad cases, the bench on RTL copies that carry the bank's caught survivors, `signoff` lock, design, bench, coverage and mutants at both levels, both levels placed (the top through global placement and scan stitching), `signoff --early` on both levels, the floorplan and scan check and its bad case |
+| `make ci` | Model tests, vector check, the four-state run and its bad case, the mutant proofs and their bad cases, the bench on RTL copies that carry the bank's caught survivors or a bank clock fault, the bank clocks with `scan_en` raised, `signoff` lock, design, bench, coverage and mutants at both levels, both levels placed (the top through global placement and scan stitching), `signoff --early` on both levels, the floorplan and scan check and its bad case |
 | `make` | Revision A of both levels through GDS and their views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC, in `build/itp_bank/views/` and `build/musette_itp/views/` |
 | `make b`, `b-bank`, `b-top` | Revision B by ECO from A's final databases, in `build/itp_bank_b/` and `build/musette_itp_b/`, with the same views |
 | `make signoff` | Both revisions of both levels, then `signoff` on the four configurations (each top after its bank), the own checks of both revisions and the hand-off; each verdict is kept in `build/verdicts/`. `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars and compares the figures with that file; `signoff` takes only one of the two in a run |
 | `make verdicts` | The verdicts on file, without running anything |
-| `make own-checks` | Revision A: scan shift through every chain of both final netlists, flat timing and flat clock skew across the hierarchy, SLVT and hold-buffer shares, the B-rule count, the floorplan check on the final databases and the four-state run |
-| `make own-checks-b` | Revision B: the settings check of the B constraints, scan shift, flat timing and skew, cell shares, the count of added, resized and moved instances against 3%, the frozen grid and clock wiring, and the floorplan check, in `build/checks_b/` |
+| `make own-checks` | Revision A: scan shift through every chain of both final netlists, flat timing and flat clock skew across the hierarchy, SLVT and hold-buffer shares, the B-rule count, the floorplan check on the final databases, the four-state run, and the top's figures for chip integration (`make integration-top`: clock crossings, input paths, port registers) |
+| `make own-checks-b` | Revision B: the settings check of the B constraints, scan shift, flat timing and skew, cell shares, the count of added, resized and moved instances against 3%, the frozen grid and clock wiring, the floorplan check and the integration figures (`make integration-top-b`), in `build/checks_b/` |
 | `make handoff` | Each level and revision in `build/handoff/LEVEL_REV/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, standalone SDCs for func and shift at each corner, timing reports and the IR reports at SS |
 | `make place-bank`, `cts-bank`, `route-bank`, `gds-bank`, `views-bank` | The bank by stage (`build/itp_bank/`) |
 | `make place-top`, `cts-top`, `grt-top`, `route-top`, `gds-top`, `views-top` | The top by stage (`build/musette_itp/`); detailed routing starts only from a global route with no overflow and setup within `TOP_ROUTE_GATE_PS` |
 | `make correlate-top` | The global-route estimate against extraction on the top's final database, path by path |
-| `make bench` | All testbench runs in Verilator |
+| `make bench` | All testbench runs in Verilator, and the bank clocks with `scan_en` raised (`make bench-scan-clock`) |
 | `make four-state` | Icarus run from unknown state: no control output unknown after reset |
 | `make mutant-proofs`, `mutant-proofs-bad` | The proofs that `b4_match_tail[2]` inverted and `walk_row[3]` inverted on the history address are equivalent mutants, and the same proofs with tail bit 0 inverted and walk bit 3 stuck at 0, which must fail |
-| `make mutant-bench-bad` | Bench runs `repair` and `queue` on copies of the RTL that carry the SHB drop-pointer and way-select survivors of run S5, each of which must fail |
+| `make mutant-bench-bad` | Bench runs on copies of the RTL that carry the SHB drop-pointer and way-select survivors of run S5, a bank clocked by its neighbour's work and a clock gate without `scan_en`; each must fail, the last two on the bank clock check |
 | `make scan-shift-bad`, `flat-timing-bad`, `cell-share-bad`, `four-state-bad`, `check-floorplan-bad`, `b-settings-bad`, `eco-count-bad`, `frozen-wires-bad` | Each own check on a bad input, which must fail |
 | `make vectors` | Regenerates the bench vectors from the reference model |
 | `make workload-depths` | The workload at `SHB_DEPTH` 8 and 24 |

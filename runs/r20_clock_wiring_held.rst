@@ -181,9 +181,11 @@ any remedy for the markers themselves.
 Not run or open
 ---------------
 
-- The held top was not built: R21 was stopped before it. So the top's
-  markers, the held top's sign-off (which R18 did not run either) and the
-  flat timing of the held B are not known.
+- The held top was not finished: R21 was stopped in its ECO stage. After
+  its routing stage the router's check in a new session finds 13 markers
+  against clock nets, so the held top would most likely fail sign-off as
+  the bank did, but its sign-off (which R18 did not run either) and the
+  flat timing of the held B did not run.
 - R18's held B brought flat setup to +0.2 ps against +4.7 ps with R19's B.
   The path that lost it is not named, since it needs the held top. The
   project's flat timing check, run on R21's held bank inside R19's B top,

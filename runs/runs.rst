@@ -317,3 +317,21 @@ this table.
      - 0
      - 0 (stock markers only)
      - B changed 0.47% (bank) and 0.36% (top) by sign-off's count; own B wiring check fails as in R16 (27 and 7 clock nets moved)
+   * - R20
+     - B, bank
+     - B's bank routing stage with the clock tree held and the router's check after each route, in R19's build folder; a wider-spacing rule on every net routed anew stopped in its first pass
+     - 
+     - 
+     - 
+     - 0
+     - 1 marker against a clock net in the route's session, 20 in a new session on R21's final bank
+     - the router's patch on a neighbour's via breaks the clock wire's end-of-line keep-out; spacing rule and obstructions leave it
+   * - R21
+     - both, A and B
+     - ``make signoff`` from an empty build folder at ``e351b48``, stopped before B's top; every A database as R19's
+     - +7.5 bank, +10.3 top; B +8.7 bank
+     - 0
+     - +10.0 bank, +3.5 top (FF); B +4.9 bank (10 ps uncertainty)
+     - 0
+     - A 0 (stock markers only); B bank 19 routing markers and 6 of M3.S.6 at sign-off
+     - SIGNOFF PASS on both A levels, FAIL on the held B bank; no bank clock net changed (own check by hand); A's own checks failed on the four-state compile

@@ -50,8 +50,9 @@ the A bank and the A top under `--release`, with R19's figures. It held B's
 clock tree through the bank's ECO, and no clock wire of the bank moved, but
 the B bank failed
 sign-off on the same 19 corner-spacing and end-of-line markers as R18, and
-the make was stopped before B's top, which its slower held routes left for
-after the end of the session. The own checks of A failed on the four-state
+the make was stopped in B's top, which its slower held routes left for
+after the end of the session; the router's check finds 13 such markers on
+the held top's routed database. The own checks of A failed on the four-state
 run, whose SRAM model Icarus could not compile (fixed in `fd3d016`). The B
 flow is back at release 1.0's route (`b0c2b30`), `frozen_wires_b` stays in
 `signoff/pending`, and release 1.0 stays the current release. Since

@@ -16,7 +16,7 @@ cell again and each check after it reads the design again. The bank's
 routing stage took 50 minutes and its ECO stage 49, against 45 minutes for
 all of the bank's B stages in R19, and with two jobs the top's B stages
 then waited for the two running verdicts. The make was stopped at the end
-of the session, at about 00:30, with revision B's top in its ECO stage.
+of the session, at about 00:20, with revision B's top in its ECO stage.
 
 Revision A equals R19
 ---------------------

@@ -15,6 +15,7 @@ B_SLEW_MARGIN := 10
 B_SETUP_MARGIN := 0
 B_HOLD_MARGIN := 1
 B_LIMIT_PCT := 3
+B_CLEAR_ROUNDS := 3
 B_REPAIR_SETTINGS := SLEW_MARGIN=$(B_SLEW_MARGIN) SETUP_MARGIN=$(B_SETUP_MARGIN) \
   HOLD_MARGIN=$(B_HOLD_MARGIN) LIMIT_PCT=$(B_LIMIT_PCT)
 
@@ -46,15 +47,24 @@ endef
 # other wires, apart from a few beside the touched nets. Those moved wires
 # took three bank nets up to 1.2 ps over 120 ps, so A's ECO stage extracts
 # the routed B database and mends what misses there, again only on the nets
-# over a limit.
+# over a limit. Every stage holds the clock tree: repair resizes none of its
+# cells and sinks, and the router keeps its wires, which it would otherwise
+# move as well (27 bank and 7 top clock nets in R16). The held wires then
+# meet new signal wires closer than the corner-spacing and end-of-line rules
+# allow, so a last stage finds those markers in a session of its own and
+# routes their signal nets again, up to B_CLEAR_ROUNDS times.
 # Arguments: level folder, A's folder, other built inputs, environment.
 define b_level
-$(eval $(call b_stage,$(1),repaired,$(2)/final.odb $(3),eco/repair.tcl,$(REPAIR_CORNERS) $(B_REPAIR_SETTINGS),\
-  IN_DB=$(2)/final.odb IN_SPEF=$(2)/final $(4) $(B_REPAIR_SETTINGS),$(2)/final_slow.spef $(2)/final_fast.spef))
-$(eval $(call b_stage,$(1),routed,$(1)/repaired.odb,flow/detail_route.tcl,,IN_DB=$(1)/repaired.odb $(4)))
-$(eval $(call b_stage,$(1),eco,$(1)/routed.odb $(3),flow/eco.tcl,SLEW_MARGIN=$(B_SLEW_MARGIN),\
-  IN_DB=$(1)/routed.odb SLEW_MARGIN=$(B_SLEW_MARGIN) $(4)))
-$(eval $(call b_stage,$(1),final,$(1)/eco.odb $(3),flow/final.tcl,,IN_DB=$(1)/eco.odb OUT_DIR=$(1) $(4)))
+$(eval $(call b_stage,$(1),repaired,$(2)/final.odb $(3),eco/hold_clock_tree.tcl,$(REPAIR_CORNERS) $(B_REPAIR_SETTINGS),\
+  IN_DB=$(2)/final.odb IN_SPEF=$(2)/final $(4) $(B_REPAIR_SETTINGS) HELD_STAGE_SCRIPT=eco/repair.tcl,\
+  eco/repair.tcl $(2)/final_slow.spef $(2)/final_fast.spef))
+$(eval $(call b_stage,$(1),routed,$(1)/repaired.odb,eco/hold_clock_tree.tcl,,\
+  IN_DB=$(1)/repaired.odb HELD_STAGE_SCRIPT=flow/detail_route.tcl $(4),flow/detail_route.tcl))
+$(eval $(call b_stage,$(1),eco,$(1)/routed.odb $(3),eco/hold_clock_tree.tcl,SLEW_MARGIN=$(B_SLEW_MARGIN),\
+  IN_DB=$(1)/routed.odb SLEW_MARGIN=$(B_SLEW_MARGIN) HELD_STAGE_SCRIPT=flow/eco.tcl $(4),flow/eco.tcl))
+$(eval $(call b_stage,$(1),cleared,$(1)/eco.odb,eco/clear_clock_markers.tcl,CLEAR_ROUNDS=$(B_CLEAR_ROUNDS),\
+  IN_DB=$(1)/eco.odb CLEAR_ROUNDS=$(B_CLEAR_ROUNDS) $(4),eco/hold_clock_tree.tcl))
+$(eval $(call b_stage,$(1),final,$(1)/cleared.odb $(3),flow/final.tcl,,IN_DB=$(1)/cleared.odb OUT_DIR=$(1) $(4)))
 endef
 
 BANK_B_ENV := FLOW_CORNERS="$(REPAIR_CORNERS)"

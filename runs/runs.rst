@@ -335,3 +335,12 @@ this table.
      - 0
      - A 0 (stock markers only); B bank 19 routing markers and 6 of M3.S.6 at sign-off
      - SIGNOFF PASS on both A levels, FAIL on the held B bank; no bank clock net changed (own check by hand); A's own checks failed on the four-state compile
+   * - R23
+     - B, bank
+     - R21's held B bank: the signal nets in the 20 markers against clock wires that the router's check finds in a session of its own, routed again with those clock nets as regular wiring (by hand, four threads); the same step as B's ``cleared`` stage, stopped in its first route
+     - 
+     - 
+     - 
+     - 0
+     - 0 markers against clock nets (router's check, new session); sign-off ``routing`` and ``drc`` pass (``--only``)
+     - 0 of 440 bank clock nets changed (own check); held top and full sign-off not run

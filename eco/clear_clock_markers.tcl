@@ -1,0 +1,237 @@
+# Markers between held clock wires and signal wires, cleared in a session of
+# their own
+# The held routes of eco/hold_clock_tree.tcl leave corner-spacing and
+# end-of-line markers between A's clock wires and new signal wires, which the
+# router neither avoids nor sees in the session of the route. Read in a new
+# session, its own check finds them (20 on the bank of run R21). The signal
+# nets in them are routed again with the clock nets of those markers as
+# regular wiring, so that the router sees both sides, and every other clock
+# net held. Such a route moved no clock wire on R21's bank and left no
+# marker. Each clock wire is compared with its state before the route, and
+# a changed one stops the stage. The check and the route each run in a
+# session of their own: routed in the session of the check, the same nets on
+# the same database left 167 markers after the first pass and 31 after the
+# fifth, against none after the second in a session of its own. The
+# database is then checked again in a new session, up to CLEAR_ROUNDS routes
+# in all.
+source $::env(FLOW_DIR)/platform.tcl
+source [file dirname [info script]]/hold_clock_tree.tcl
+set round [expr {[info exists ::env(CLEAR_ROUND)] ? $::env(CLEAR_ROUND) : 1}]
+set step [expr {[info exists ::env(CLEAR_STEP)] ? $::env(CLEAR_STEP) : "check"}]
+set rounds $::env(CLEAR_ROUNDS)
+read_db [expr {$round == 1 ? $::env(IN_DB) : $::env(OUT_DB)}]
+set top_layer [expr {[info exists ::env(TOP_ROUTING_LAYER)] ? $::env(TOP_ROUTING_LAYER) : "M6"}]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set block [ord::get_db_block]
+set reports $::env(REPORT_DIR)
+
+# Columns of 20 um tiles over the die
+# The router's check over the whole bank took over 20 GB, and each call
+# reads the design again, so it runs once for each column.
+proc check_boxes {} {
+  set block [ord::get_db_block]
+  set tile [ord::microns_to_dbu 20.0]
+  set die [$block getDieArea]
+  set boxes {}
+  for {set x [$die xMin]} {$x < [$die xMax]} {incr x $tile} {
+    lappend boxes [list $x [$die yMin] [expr {min($x + $tile, [$die xMax])}] [$die yMax]]
+  }
+  return $boxes
+}
+
+# The router's check over the die: the signal nets and the clock nets of the
+# markers that hold both
+proc clock_markers {report} {
+  global round
+  set block [ord::get_db_block]
+  set report_file [open $report w]
+  foreach box [check_boxes] {
+    drt::check_drc -box $box -output_file $report.box
+    set box_file [open $report.box]
+    puts -nonewline $report_file [read $box_file]
+    close $box_file
+  }
+  close $report_file
+  file delete $report.box
+  set signals [dict create]
+  set clocks [dict create]
+  set count 0
+  set all 0
+  set report_file [open $report]
+  foreach line [split [read $report_file] "\n"] {
+    if {![regexp {srcs:(.*)} $line -> sources]} continue
+    incr all
+    set marker_clocks {}
+    set marker_signals {}
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "clear_clock_markers: marker net $name is not in the database"
+      }
+      if {[$net getSigType] eq "CLOCK"} {
+        lappend marker_clocks $net
+      } elseif {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+        lappend marker_signals $net
+      }
+    }
+    if {![llength $marker_clocks] || ![llength $marker_signals]} continue
+    incr count
+    foreach net $marker_clocks {
+      dict set clocks $net 1
+    }
+    foreach net $marker_signals {
+      dict set signals $net 1
+    }
+  }
+  close $report_file
+  if {$all == 0 && [file size $report] > 0} {
+    error "clear_clock_markers: no marker read from a report that is not empty, $report"
+  }
+  puts "clear_clock_markers: round $round, $count of $all markers against clock nets,\
+    [dict size $signals] signal nets and [dict size $clocks] clock nets in them"
+  return [list [dict keys $signals] [dict keys $clocks]]
+}
+
+# Segments and vias of a net's wire, to tell whether a route changed it
+proc wire_shapes {net} {
+  set shapes {}
+  set path [odb::dbWirePath]
+  set step [odb::dbWirePathShape]
+  set paths [odb::dbWirePathItr]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $step]} {
+      set shape [$step cget -shape]
+      if {[$shape isVia]} {
+        lappend shapes [list via [$shape getViaXY]]
+      } else {
+        lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# Route guides taken from a net's own wire
+# The guides kept from A's route do not cover the pins of some leaf clock
+# nets, and the router stops on them (DRT-0218, run R20's fifth try).
+proc guides_from_wire {net} {
+  $net clearGuides
+  set path [odb::dbWirePath]
+  set step [odb::dbWirePathShape]
+  set paths [odb::dbWirePathItr]
+  set half [ord::microns_to_dbu 0.05]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $step]} {
+      set shape [$step cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        set box [odb::new_Rect [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+        foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+          odb::dbGuide_create $net $layer $layer $box 0
+        }
+      } else {
+        set layer [$shape getTechLayer]
+        odb::dbGuide_create $net $layer $layer \
+          [odb::new_Rect [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] 0
+      }
+    }
+  }
+}
+
+# Another session of this script: the route of this round, or the check of
+# the next
+proc next_session {next_step next_round} {
+  exec env CLEAR_STEP=$next_step CLEAR_ROUND=$next_round \
+    openroad -no_init -threads [thread_count] -exit [info script] >@ stdout 2>@ stderr
+}
+
+set nets_file $reports/cleared_round${round}_nets.txt
+if {$step eq "check"} {
+  lassign [clock_markers $reports/cleared_round${round}_markers.rpt] signals clocks
+  if {![llength $signals]} {
+    # file copy keeps the input's date, which would leave the copy older
+    # than its stamp and the stage out of date for make.
+    if {$round == 1} {
+      file copy -force $::env(IN_DB) $::env(OUT_DB)
+      file mtime $::env(OUT_DB) [clock seconds]
+    }
+    exit
+  }
+  if {$round > $rounds} {
+    error "clear_clock_markers: markers against clock nets remain after $rounds routes"
+  }
+  set nets_channel [open $nets_file w]
+  puts $nets_channel [list [lmap net $signals {$net getName}] [lmap net $clocks {$net getName}]]
+  close $nets_channel
+  next_session route $round
+  exit
+}
+
+set nets_channel [open $nets_file]
+lassign [read $nets_channel] signal_names clock_names
+close $nets_channel
+set signals [lmap name $signal_names {$block findNet $name}]
+set clocks [lmap name $clock_names {$block findNet $name}]
+if {"NULL" in $signals || "NULL" in $clocks} {
+  error "clear_clock_markers: a net of $nets_file is not in the database"
+}
+
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    dict set before $net [wire_shapes $net]
+  }
+}
+foreach net $signals {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+hold_clock_wires
+set held {}
+set released {}
+foreach {net kept} $held_clock_wires {
+  if {$net ni $clocks} {
+    lappend held $net $kept
+    continue
+  }
+  lassign $kept wire guides
+  foreach special [$net getSWires] {
+    odb::dbSWire_destroy $special
+  }
+  $net clearSpecial
+  $wire attach $net
+  guides_from_wire $net
+  lappend released $net $guides
+}
+set held_clock_wires $held
+route_with_clock_wires -output_drc $reports/cleared_round${round}_drc.rpt -droute_end_iter 10 -verbose 1
+release_clock_wires
+foreach {net guides} $released {
+  $net clearGuides
+  foreach guide $guides {
+    lassign $guide layer via_layer x1 y1 x2 y2 congested jumper to_term
+    set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+    $restored setIsJumper $jumper
+    $restored setIsConnectedToTerm $to_term
+  }
+}
+set changed {}
+dict for {net shapes} $before {
+  if {[$net getWire] eq "NULL" || [wire_shapes $net] ne $shapes} {
+    lappend changed [$net getName]
+  }
+}
+if {[llength $changed]} {
+  error "clear_clock_markers: the route changed the wires of [llength $changed] clock nets: [lrange $changed 0 9]"
+}
+puts "clear_clock_markers: round $round routed [llength $signals] signal nets again beside\
+  [expr {[llength $released] / 2}] clock nets as regular wiring; [dict size $before] clock wires unchanged"
+write_db $::env(OUT_DB)
+next_session check [expr {$round + 1}]

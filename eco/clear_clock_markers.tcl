@@ -92,54 +92,23 @@ proc clock_markers {report} {
   return [list [dict keys $signals] [dict keys $clocks]]
 }
 
-# Segments and vias of a net's wire, to tell whether a route changed it
-proc wire_shapes {net} {
-  set shapes {}
-  set path [odb::dbWirePath]
-  set step [odb::dbWirePathShape]
-  set paths [odb::dbWirePathItr]
-  $paths begin [$net getWire]
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $step]} {
-      set shape [$step cget -shape]
-      if {[$shape isVia]} {
-        lappend shapes [list via [$shape getViaXY]]
-      } else {
-        lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-    }
-  }
-  return $shapes
-}
-
 # Route guides taken from a net's own wire
 # The guides kept from A's route do not cover the pins of some leaf clock
 # nets, and the router stops on them (DRT-0218, run R20's fifth try).
 proc guides_from_wire {net} {
-  $net clearGuides
-  set path [odb::dbWirePath]
-  set step [odb::dbWirePathShape]
-  set paths [odb::dbWirePathItr]
   set half [ord::microns_to_dbu 0.05]
-  $paths begin [$net getWire]
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $step]} {
-      set shape [$step cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lassign [$shape getViaXY] x y
-        set box [odb::new_Rect [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
-        foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
-          odb::dbGuide_create $net $layer $layer $box 0
-        }
-      } else {
-        set layer [$shape getTechLayer]
-        odb::dbGuide_create $net $layer $layer \
-          [odb::new_Rect [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] 0
+  set shapes [wire_shape_list [$net getWire]]
+  $net clearGuides
+  foreach shape $shapes {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape -> via x y
+      set box [odb::new_Rect [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+      foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+        odb::dbGuide_create $net $layer $layer $box 0
       }
+    } else {
+      lassign $shape -> layer x1 y1 x2 y2
+      odb::dbGuide_create $net $layer $layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
     }
   }
 }
@@ -185,7 +154,7 @@ if {"NULL" in $signals || "NULL" in $clocks} {
 set before [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-    dict set before $net [wire_shapes $net]
+    dict set before $net [wire_shape_list [$net getWire]]
   }
 }
 foreach net $signals {
@@ -224,7 +193,7 @@ foreach {net guides} $released {
 }
 set changed {}
 dict for {net shapes} $before {
-  if {[$net getWire] eq "NULL" || [wire_shapes $net] ne $shapes} {
+  if {[$net getWire] eq "NULL" || [wire_shape_list [$net getWire]] ne $shapes} {
     lappend changed [$net getName]
   }
 }

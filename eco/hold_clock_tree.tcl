@@ -35,12 +35,34 @@ proc hold_clock_sinks {} {
   }
 }
 
+# Shapes of a wire, in its order: {via VIA X Y} for a via, and
+# {wire LAYER X1 Y1 X2 Y2} for a segment
+proc wire_shape_list {wire} {
+  set shapes {}
+  set path [odb::dbWirePath]
+  set step [odb::dbWirePathShape]
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $step]} {
+      set shape [$step cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend shapes [list via $via {*}[$shape getViaXY]]
+      } else {
+        lappend shapes [list wire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
 proc hold_clock_wires {} {
   global held_clock_wires
   set block [ord::get_db_block]
-  set path [odb::dbWirePath]
-  set step [odb::dbWirePathShape]
-  set shapes [odb::dbWirePathItr]
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
       continue
@@ -50,21 +72,13 @@ proc hold_clock_wires {} {
       continue
     }
     set special [odb::dbSWire_create $net ROUTED]
-    $shapes begin $wire
-    while {[$shapes getNextPath $path]} {
-      while {[$shapes getNextShape $step]} {
-        set shape [$step cget -shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          lassign [$shape getViaXY] x y
-          odb::dbSBox_create $special $via $x $y NONE
-        } else {
-          odb::dbSBox_create $special [$shape getTechLayer] \
-            [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        }
+    foreach shape [wire_shape_list $wire] {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape -> via x y
+        odb::dbSBox_create $special $via $x $y NONE
+      } else {
+        lassign $shape -> layer x1 y1 x2 y2
+        odb::dbSBox_create $special $layer $x1 $y1 $x2 $y2 NONE
       }
     }
     if {[llength [$special getWires]] == 0} {

@@ -12,7 +12,7 @@ behaviour are specified in the interface specification, and the floorplan and
 clocking are derived in the implementation plan.
 
 Each figure names its run. R11 built the bank and R13 the top; R16 built
-both again with the power grids of R15, and R17, R19 and R21 built them once
+both again with the power grids of R15, and R17, R19, R21 and R22 built them once
 more, each from an empty build folder, byte for byte as R16. Their routed
 databases are revision A, and release 1.0 is the databases of R19. Power
 and static IR drop are judged at the slow corner (SS, 0.63 V, 100 C) by
@@ -247,8 +247,8 @@ edge of ``axi_clk`` reaches its port together with a rising edge of ``clk``.
 The crossings between the two clocks are ordinary timed paths. Their worst
 slacks, measured by ``make integration-top`` and ``make integration-top-b``
 on the final databases of release 1.0 (run R19), run by hand outside a make,
-are given below. The make of run R21 gave the same figures for revision A,
-whose databases are R19's. The worst setup path
+are given below. The make of run R22, whose databases of both revisions are
+R19's, gave the same figures for both revisions in its own checks. The worst setup path
 from ``clk`` to ``axi_clk`` runs from ``repair_id[3]`` to ``s_axi_rdata[5]``,
 and the worst in the other direction from ``write_word[5]`` to
 ``u_registers.hits[3]``, an AXI write that clears a counter.
@@ -442,7 +442,7 @@ revision's hold uncertainty, with the data port and ``clk`` both driven by
 ``BUFx2_ASAP7_75t_R`` as at sign-off. The figures come from the databases of
 release 1.0 (run R19), timed flat with the extracted parasitics of the top
 and of all eight banks in sessions of their own, outside the project's
-checks. The flat timing check of R21 gives the same +4.8 ps and +4.0 ps for
+checks. The flat timing checks of R21 and R22 give the same +4.8 ps and +4.0 ps for
 revision A.
 
 .. list-table::

@@ -112,6 +112,12 @@ R23 run was stopped. The held top's ECO stage, started on R21's routed top
 with the new wrapper, was stopped in the same way. The stage has therefore
 not run to its end, and the figures above come from the run by hand.
 
+No layout picture was drawn. The M3 segments in a 1.2 um window around
+the first marker (104.82, 23.95 um) are the same 50 before and after, as
+OpenDB's walk over each wire lists them; what changed there is the patch on
+a via that R20's record describes, 18 nm long, which that walk does not
+list and no die picture would show.
+
 Not run or open
 ---------------
 

@@ -335,6 +335,15 @@ this table.
      - 0
      - A 0 (stock markers only); B bank 19 routing markers and 6 of M3.S.6 at sign-off
      - SIGNOFF PASS on both A levels, FAIL on the held B bank; no bank clock net changed (own check by hand); A's own checks failed on the four-state compile
+   * - R22
+     - both, A and B
+     - ``make signoff`` from an empty build folder at ``ea9da11`` (release 1.0's flow), killed once for want of memory and started again in its build folder; every database of both revisions as R19's
+     - +7.5 bank, +10.3 top; B +7.7 bank, +11.3 top
+     - 0
+     - +10.0 bank, +3.5 top (FF); B +5.1 bank, +1.4 top (10 ps uncertainty)
+     - 0
+     - 0 (stock markers only)
+     - SIGNOFF PASS on all four under ``--release``; own checks of A pass; own checks of B fail on the frozen clock wiring alone (27 and 7 clock nets), as in R19; hand-off passes
    * - R23
      - B, bank
      - R21's held B bank: the signal nets in the 20 markers against clock wires that the router's check finds in a session of its own, routed again with those clock nets as regular wiring (by hand, four threads); the same step as B's ``cleared`` stage, stopped in its first route

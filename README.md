@@ -30,7 +30,8 @@ the wires of 27 of the bank's 440 clock nets and 7 of the top's 401. Run R18
 held the clock tree through the ECO and kept every clock wire, but the held
 wires then broke spacing rules against the new signal wires, so B keeps the
 R16 route and the miss stands in `signoff/pending`. A fourth attempt (runs
-R20 and R21) missed in the same way.
+R20 and R21) missed in the same way; a fifth (R23) cleared the bank's
+markers by hand and is in B's flow since `d3955f2`, which no make has run.
 
 Release 1.0 is commit `4d28cb0`, the commit of run R19, whose figures the
 table below gives, and it is **not signed off**. `make signoff` ran there
@@ -40,26 +41,34 @@ own checks of revision A and the hand-off passed, and the make failed only
 on revision B's own check of the frozen clock wiring (`frozen_wires_b` in
 `signoff/pending`). The top's global-route estimate also misses its aim
 (`grt_estimate_top`), which no sign-off figure depends on. The commits
-after `4d28cb0` change the testbench, the own checks and the documents, and
-leave every stage of the flow as it was there.
+from `4d28cb0` to `ea9da11` change the testbench, the own checks and the
+documents, and leave every stage of the flow as it was there (run R22
+rebuilt R19's databases from them); `d3955f2` changes revision B's ECO
+stages.
 
-Release 1.1 has not been made. It was to hold revision B's clock wiring
-to A's and pass one `make signoff` as a whole. Its make, run R21 at commit
-`e351b48`, rebuilt revision A byte for byte as R19 and gave SIGNOFF PASS on
-the A bank and the A top under `--release`, with R19's figures. It held B's
-clock tree through the bank's ECO, and no clock wire of the bank moved, but
-the B bank failed
-sign-off on the same 19 corner-spacing and end-of-line markers as R18, and
-the make was stopped in B's top, which its slower held routes left for
-after the end of the session; the router's check finds 13 such markers on
-the held top's routed database. The own checks of A failed on the four-state
-run, whose SRAM model Icarus could not compile (fixed in `fd3d016`). The B
-flow is back at release 1.0's route (`b0c2b30`), `frozen_wires_b` stays in
-`signoff/pending`, and release 1.0 stays the current release. Since
-`4d28cb0` the testbench checks each bank's clock bank by bank and the
-`scan_en` term, the own checks report the top's figures for chip
-integration, and the flat timing check counts the port delays from the
-mean arrival on annotated wires.
+Release 1.1 has not been made, and release 1.0 stays the current release.
+Release 1.1 was to hold revision B's clock wiring to A's and pass one `make
+signoff` as a whole. Run R21 held B's clock tree through the ECO (commit
+`e351b48`), and no clock wire of the bank moved, but the B bank failed
+sign-off on the same 19 corner-spacing and end-of-line markers as R18, so
+B's flow went back to release 1.0's route (`b0c2b30`). With that route, run
+R22 ran `make signoff` at commit `ea9da11` from an empty build folder: every
+database of both revisions came out byte for byte as R19's, the four
+sign-off configurations gave SIGNOFF PASS under `--release` with R19's figures, and the own checks of A passed; the
+make failed on B's own check of the frozen clock wiring alone (27 and 7
+clock nets moved), as release 1.0's did.
+R22 was killed once by the kernel for want of memory, while experiments ran
+beside it, and was started again in the same build folder (see
+`runs/r22_clean_make.rst`). Run R23 then cleared the markers of R21's held
+B bank by hand: routed again with the clock nets of the markers as regular
+wiring, their signal nets left no marker and no clock wire moved, and
+sign-off's `routing` and `drc` passed on the bank. Commit `d3955f2` makes
+that B's flow again, with the step as its last ECO stage, but no make has
+run it and the held top has never been signed off, so `frozen_wires_b`
+stays in `signoff/pending`. Since `4d28cb0` the testbench checks each bank's
+clock bank by bank and the `scan_en` term, the own checks report the top's
+figures for chip integration, and the flat timing check counts the port
+delays from the mean arrival on annotated wires.
 
 The RTL is frozen at commit `5ee56f8` (see `doc/plan.rst`, RTL freeze). A
 later change of the RTL needs a reason from a report, a review finding or a
@@ -71,7 +80,8 @@ Targets and results
 Figures come from run R19 (`runs/r19_clean_make.rst`), which built both
 levels and both revisions in one make from an empty build folder and gave
 R16's databases byte for byte, so R16's flow figures and records stand for
-it. Function figures come from runs S2 to S5, and the own checks ran on R19's
+it. Run R22 built R19's databases of both revisions again, byte for byte,
+and its verdicts print R19's figures. Function figures come from runs S2 to S5, and the own checks ran on R19's
 databases. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV,
 hold also at the fast corner, on extracted parasitics. Revision B is judged
 with 10 ps of hold uncertainty and 120 ps of signal transition. SRAM timing
@@ -91,7 +101,7 @@ and drop are estimates.
 | SLVT share of cells | 32% at most | 0% (RVT and LVT only) | 0% | own cell-share check | met |
 | Hold buffers | 8% of cell area at most | bank 1.85%, top 2.42%, whole design 1.90% | bank 1.84%, top 2.44%, whole design 1.90% | own cell-share check | met |
 | Instances changed by the B ECO | 3% of each level at most | | bank 0.47% (62 added, 30 resized, 10 moved, by sign-off's frozen figures), top 0.36% by the same figures and 63 of 19,261 (0.33%) by the own count; the bank 92 (0.42%) by the own count | R16, R19, own count | met |
-| Frozen clock tree (B) | as revision A | | cells, places and sinks as A (sign-off's `frozen`); wires of 27 of the bank's 440 and 7 of the top's 401 clock nets moved by the ECO route; held through the ECO, the bank kept all 440, but its sign-off failed on 19 routing markers | R17, R18, R19, R20, R21, own wiring check | open |
+| Frozen clock tree (B) | as revision A | | cells, places and sinks as A (sign-off's `frozen`); wires of 27 of the bank's 440 and 7 of the top's 401 clock nets moved by the ECO route; held through the ECO, the bank kept all 440, but its sign-off failed on 19 routing markers; with those markers' nets routed again by hand, 0 markers, all 440 kept, sign-off `routing` and `drc` pass on the bank | R17, R18, R19, R20, R21, R22, R23, own wiring check | open |
 | Lookup and training rate | 100% | 100% and 100% | same netlist function | S2, R16 | met |
 | Cells, bank and top | about 19,000 and 14,000 | 19,190 and 13,036 at synthesis | same | R16 | bank 1% over, top under |
 | Bank outline, utilization | 2:1, 52%, die at most 9,230 um2 | 134.028 x 68.850 um (9,227.8 um2, 1.95:1), 55.4% routed | frozen | R16 | met |
@@ -102,7 +112,7 @@ and drop are estimates.
 | B-rule exposure | under 2% of each level | bank 0.23%, top 0.18% | | own count on R16 | met |
 | Coverage | 90% lines and branches | 100% and 100% (top 502 lines, 234 branches; bank 248 and 132) | same | R16 | met |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 (top bench), 29 of 30 and 20 of 20 (bank) | same | S4, S5, R16 | met |
-| Sign-off | SIGNOFF PASS | bank PASS, top PASS, both with `--release` | bank PASS, top PASS, both with `--release` | R19 | met; B's own wiring check open |
+| Sign-off | SIGNOFF PASS | bank PASS, top PASS, both with `--release` | bank PASS, top PASS, both with `--release` | R19, R22 | met; B's own wiring check open |
 
 Known weaknesses
 ----------------
@@ -124,23 +134,25 @@ Known weaknesses
   initialization walk clears the rows, which no lookup can see. `make
   mutant-proofs` proves this on the arbiter (design review, row 30, run S5),
   and sign-off still counts it as a survivor.
-- Revision B's ECO route moves the wires of some clock nets beside the nets
-  that it touches (27 of the bank's 440 and 7 of the top's 401 in R16, R17
-  and R19). The tree's cells, places and sinks are unchanged, so sign-off's
-  `frozen` check passes, but the project's own wiring check fails and stands
-  in `signoff/pending`. Holding the clock nets as special wiring through the
-  ECO keeps every clock wire, but the router does not check corner spacing
-  and end-of-line rules against special wiring, and the bank failed sign-off
-  on 19 such markers in runs R18 and R21. Run in the route's own session
-  after each held route, the router's check found only one of them, where
-  the same check in a new session on the final database finds 20, and a
-  wider-spacing rule and obstructions did not move that one (runs R20,
-  R21).
-  On a single try, routing that net with the marker's clock net as regular
-  wiring cleared it and kept the clock wire, but inside the stage the same
-  step stopped on the router's guide check (run R20). The held flow also
-  makes B's stages about twice as slow, and it stands at `e351b48`, out of
-  the flow.
+- Revision B's ECO route of release 1.0 moves the wires of some clock nets
+  beside the nets that it touches (27 of the bank's 440 and 7 of the top's
+  401 in R16, R17, R19 and R22). The tree's cells, places and sinks are
+  unchanged, so sign-off's `frozen` check passes, but the project's own
+  wiring check fails and stands in `signoff/pending`. Holding the clock nets
+  as special wiring through the ECO keeps every clock wire, but the router
+  does not check corner spacing and end-of-line rules against special
+  wiring, nor see such markers in the session of the route, and the bank
+  failed sign-off on 19 of them in runs R18 and R21. Read in a session of
+  its own, the router's check finds them (20 on R21's bank), and routing
+  their signal nets again in another session, with those clock nets as
+  regular wiring, cleared all 20, kept every clock wire and passed sign-off's
+  `routing` and `drc` on the bank, by hand (run R23). Since `d3955f2` B's
+  flow holds the clock tree again and ends its ECO with that step (the
+  `cleared` stage), but no make has run that flow: the stage has not run to
+  its end, the held top has not been cleared or signed off, and B's figures
+  in `runs/signoff.csv` are those of the plain route, which the held flow
+  changes (R21's bank: 0.447% of instances changed against 0.470%), so a
+  `--release` run of the held B needs them written again with `--record`.
 - The testbench checks each bank's clock bank by bank, and the `scan_en`
   term in one run of its own on the RTL (`make bench-scan-clock`), since
   raising `scan_en` shifts the chains of a netlist and sign-off's gate-level

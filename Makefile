@@ -59,7 +59,12 @@ $(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-run_openroad = $(OPENROAD) -no_init -threads $(NUM_THREADS) -exit
+# Each OpenROAD session of a stage appends its target, peak resident memory
+# (kB, the largest of the session and each session that it started and
+# waited for), wall time (s) and exit status to $(MEMORY_LOG).
+MEMORY_LOG := $(BUILD)/memory.txt
+run_openroad = /usr/bin/time -a -o $(MEMORY_LOG) -f '$@ peak_kb=%M wall_s=%e exit=%x' \
+  $(OPENROAD) -no_init -threads $(NUM_THREADS) -exit
 FLOW_ENV = FLOW_VT="$(FLOW_VT)"
 
 # Synthesis
@@ -89,7 +94,7 @@ synth-top: $(TOP)/synth.v
 define bank_stage
 $(eval $(call inputs_rule,$(BANK)/$(1).inputs,$(2),$(3) $(PLATFORM_SCRIPT) $(BANK_SDC),$(FLOW_VT) $(4)))
 $(BANK)/$(1).odb: $(BANK)/$(1).inputs
-	$(FLOW_ENV) $(5) OUT_DB=$$@ $(run_openroad) $(3) > $(BANK)/$(1).log 2>&1 \
+	$(FLOW_ENV) $(5) OUT_DB=$$@ $$(run_openroad) $(3) > $(BANK)/$(1).log 2>&1 \
 	  || { grep -E "ERROR|Error" $(BANK)/$(1).log | head -20; exit 1; }
 endef
 
@@ -149,7 +154,7 @@ $(BANK)/reports/$(3)_clock_slow.txt: $(1) flow/clock_report.tcl
 	for corner in slow fast typical; do \
 	  $(FLOW_ENV) FLOW_CORNERS=$$$$corner IN_DB=$(1) SDC_FILE=$(BANK_SDC) PORT_SKEW_LIMIT=$(PORT_SKEW_LIMIT) \
 	    $(if $(2),SPEF=$(2)_$$$$corner.spef) REPORT=$(BANK)/reports/$(3)_clock_$$$$corner.txt \
-	    $(run_openroad) flow/clock_report.tcl > $(BANK)/$(3)_clock_$$$$corner.log 2>&1 \
+	    $$(run_openroad) flow/clock_report.tcl > $(BANK)/$(3)_clock_$$$$corner.log 2>&1 \
 	    || { tail -3 $(BANK)/$(3)_clock_$$$$corner.log; exit 1; }; \
 	done
 endef

@@ -37,7 +37,7 @@ define b_stage
 $(eval $(call inputs_rule,$(1)/$(2).inputs,$(3) $(1)/flow.sdc,$(4) $(PLATFORM_SCRIPT) $(7),$(FLOW_VT) $(5)))
 $(1)/$(2).odb: $(1)/$(2).inputs
 	$(FLOW_ENV) $(6) SDC_FILE=$(1)/flow.sdc REPORT_DIR=$(1)/reports OUT_DB=$$@ \
-	  $(run_openroad) $(4) > $(1)/$(2).log 2>&1 \
+	  $$(run_openroad) $(4) > $(1)/$(2).log 2>&1 \
 	  || { grep -E "ERROR|Error" $(1)/$(2).log | head -20; exit 1; }
 endef
 
@@ -99,7 +99,7 @@ $(1)/views/$(2).lef: $(1)/views.inputs
 	for corner in $(VIEW_CORNERS); do \
 	  $(FLOW_ENV) env $(5) FLOW_CORNERS=$$$$corner IN_DB=$(1)/final.odb SPEF=$(1)/final_$$$$corner.spef \
 	    CLOCK_TREE_BUILT=1 SDC_FILE=$(1)/flow.sdc OUT_DIR=$(1)/views \
-	    $(run_openroad) flow/abstract.tcl > $(1)/views_$$$$corner.log 2>&1 \
+	    $$(run_openroad) flow/abstract.tcl > $(1)/views_$$$$corner.log 2>&1 \
 	    || { grep -E "ERROR|Error" $(1)/views_$$$$corner.log | head; exit 1; }; \
 	done
 	cp $(1)/final.v $(1)/final_slow.spef $(1)/final_fast.spef $(1)/final_typical.spef $(1)/final.gds $(3) $(1)/views/
@@ -113,3 +113,14 @@ b-bank: $(BANK_B_VIEWS)/itp_bank.lef
 	@cat $(BANK_B)/reports/eco_timing.txt $(BANK_B)/reports/eco_instances.txt $(BANK_B)/reports/final_timing.txt
 b-top: $(TOP_B)/views/musette_itp.lef
 	@cat $(TOP_B)/reports/eco_timing.txt $(TOP_B)/reports/eco_instances.txt $(TOP_B)/reports/final_timing.txt
+
+# The cleared stage's clock-wire comparison on a bad input: one clock wire's
+# segment and another's via moved in copies of the file that the stage
+# writes, compared with a routed database (outside CI, since it needs one)
+CLOCK_GUARD_DB ?= $(BANK_B)/cleared.odb
+.PHONY: clock-guard-bad
+clock-guard-bad: $(CLOCK_GUARD_DB)
+	@mkdir -p $(BUILD)/checks_b/clock_guard_bad
+	IN_DB=$(CLOCK_GUARD_DB) OUT_DIR=$(BUILD)/checks_b/clock_guard_bad $(run_openroad) eco/clock_guard_bad.tcl \
+	  > $(BUILD)/checks_b/clock_guard_bad.log 2>&1 || { tail -5 $(BUILD)/checks_b/clock_guard_bad.log; exit 1; }
+	@grep "^clock_guard_bad:" $(BUILD)/checks_b/clock_guard_bad.log

@@ -7,23 +7,62 @@
 # nets in them are routed again with the clock nets of those markers as
 # regular wiring, so that the router sees both sides, and every other clock
 # net held. Such a route moved no clock wire on R21's bank and left no
-# marker. Each clock wire is compared with its state before the route, and
+# marker. Each clock wire is compared with its state at the stage's input, and
 # a changed one stops the stage. The check and the route each run in a
 # session of their own: routed in the session of the check, the same nets on
 # the same database left 167 markers after the first pass and 31 after the
 # fifth, against none after the second in a session of its own. The
 # database is then checked again in a new session, up to CLEAR_ROUNDS routes
-# in all.
+# in all. The stage's own session reads no database: it starts each check
+# and each route in turn and waits for it, so that only one database is held
+# at a time. The first check writes every clock wire of the stage's input,
+# and each route compares the clock wires with that file.
 source $::env(FLOW_DIR)/platform.tcl
 source [file dirname [info script]]/hold_clock_tree.tcl
-set round [expr {[info exists ::env(CLEAR_ROUND)] ? $::env(CLEAR_ROUND) : 1}]
-set step [expr {[info exists ::env(CLEAR_STEP)] ? $::env(CLEAR_STEP) : "check"}]
+set step [expr {[info exists ::env(CLEAR_STEP)] ? $::env(CLEAR_STEP) : "drive"}]
 set rounds $::env(CLEAR_ROUNDS)
+set reports $::env(REPORT_DIR)
+set wires_file $reports/cleared_clock_wires.txt
+
+# A check or a route in a session of its own
+proc session {step round} {
+  exec env CLEAR_STEP=$step CLEAR_ROUND=$round \
+    openroad -no_init -threads [thread_count] -exit [info script] >@ stdout 2>@ stderr
+}
+
+if {$step eq "drive"} {
+  foreach old [glob -nocomplain $reports/cleared_*] {
+    file delete $old
+  }
+  file delete -force $::env(OUT_DB)
+  for {set round 1} {1} {incr round} {
+    session check $round
+    set nets_channel [open $reports/cleared_round${round}_nets.txt]
+    lassign [read $nets_channel] signal_names clock_names
+    close $nets_channel
+    if {![llength $signal_names]} {
+      break
+    }
+    if {$round > $rounds} {
+      error "clear_clock_markers: markers against clock nets remain after $rounds routes"
+    }
+    session route $round
+  }
+  # file copy keeps the input's date, which would leave the copy older than
+  # its stamp and the stage out of date for make.
+  if {$round == 1} {
+    file copy -force $::env(IN_DB) $::env(OUT_DB)
+    file mtime $::env(OUT_DB) [clock seconds]
+  }
+  puts "clear_clock_markers: no marker against clock nets after [expr {$round - 1}] routes"
+  exit
+}
+
+set round $::env(CLEAR_ROUND)
 read_db [expr {$round == 1 ? $::env(IN_DB) : $::env(OUT_DB)}]
 set top_layer [expr {[info exists ::env(TOP_ROUTING_LAYER)] ? $::env(TOP_ROUTING_LAYER) : "M6"}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set block [ord::get_db_block]
-set reports $::env(REPORT_DIR)
 
 # Columns of 20 um tiles over the die
 # The router's check over the whole bank took over 20 GB, and each call
@@ -113,32 +152,15 @@ proc guides_from_wire {net} {
   }
 }
 
-# Another session of this script: the route of this round, or the check of
-# the next
-proc next_session {next_step next_round} {
-  exec env CLEAR_STEP=$next_step CLEAR_ROUND=$next_round \
-    openroad -no_init -threads [thread_count] -exit [info script] >@ stdout 2>@ stderr
-}
-
 set nets_file $reports/cleared_round${round}_nets.txt
 if {$step eq "check"} {
+  if {$round == 1} {
+    puts "clear_clock_markers: [write_clock_wires $wires_file] clock wires of the input written"
+  }
   lassign [clock_markers $reports/cleared_round${round}_markers.rpt] signals clocks
-  if {![llength $signals]} {
-    # file copy keeps the input's date, which would leave the copy older
-    # than its stamp and the stage out of date for make.
-    if {$round == 1} {
-      file copy -force $::env(IN_DB) $::env(OUT_DB)
-      file mtime $::env(OUT_DB) [clock seconds]
-    }
-    exit
-  }
-  if {$round > $rounds} {
-    error "clear_clock_markers: markers against clock nets remain after $rounds routes"
-  }
   set nets_channel [open $nets_file w]
   puts $nets_channel [list [lmap net $signals {$net getName}] [lmap net $clocks {$net getName}]]
   close $nets_channel
-  next_session route $round
   exit
 }
 
@@ -151,12 +173,6 @@ if {"NULL" in $signals || "NULL" in $clocks} {
   error "clear_clock_markers: a net of $nets_file is not in the database"
 }
 
-set before [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-    dict set before $net [wire_shape_list [$net getWire]]
-  }
-}
 foreach net $signals {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -191,16 +207,10 @@ foreach {net guides} $released {
     $restored setIsConnectedToTerm $to_term
   }
 }
-set changed {}
-dict for {net shapes} $before {
-  if {[$net getWire] eq "NULL" || [wire_shape_list [$net getWire]] ne $shapes} {
-    lappend changed [$net getName]
-  }
-}
+set changed [changed_clock_wires $wires_file]
 if {[llength $changed]} {
   error "clear_clock_markers: the route changed the wires of [llength $changed] clock nets: [lrange $changed 0 9]"
 }
 puts "clear_clock_markers: round $round routed [llength $signals] signal nets again beside\
-  [expr {[llength $released] / 2}] clock nets as regular wiring; [dict size $before] clock wires unchanged"
+  [expr {[llength $released] / 2}] clock nets as regular wiring; $::compared_clock_wires clock wires as at the stage's input"
 write_db $::env(OUT_DB)
-next_session check [expr {$round + 1}]

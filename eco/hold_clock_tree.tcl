@@ -60,6 +60,61 @@ proc wire_shape_list {wire} {
   return $shapes
 }
 
+# Every routed clock net's wire by name, as {net {shapes}} lines, with
+# layers and vias named, so that another session can compare them
+proc write_clock_wires {file_name} {
+  set channel [open $file_name w]
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set shapes {}
+    foreach shape [wire_shape_list [$net getWire]] {
+      lappend shapes [lreplace $shape 1 1 [[lindex $shape 1] getName]]
+    }
+    puts $channel [list [$net getName] $shapes]
+    incr count
+  }
+  close $channel
+  if {$count == 0} {
+    error "hold_clock_tree: no routed clock net to write"
+  }
+  return $count
+}
+
+# The clock nets of such a file whose wire in the database is missing or
+# differs from the file's in any shape
+proc changed_clock_wires {file_name} {
+  set block [ord::get_db_block]
+  set channel [open $file_name]
+  set lines [split [string trimright [read $channel] "\n"] "\n"]
+  close $channel
+  if {![llength $lines]} {
+    error "hold_clock_tree: no clock wire in $file_name"
+  }
+  set ::compared_clock_wires [llength $lines]
+  set changed {}
+  foreach line $lines {
+    if {[catch {lassign $line name shapes} message] || [llength $line] != 2} {
+      error "hold_clock_tree: unread line in $file_name: [string range $line 0 80]"
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      lappend changed $name
+      continue
+    }
+    set now {}
+    foreach shape [wire_shape_list [$net getWire]] {
+      lappend now [lreplace $shape 1 1 [[lindex $shape 1] getName]]
+    }
+    if {$now ne $shapes} {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
 proc hold_clock_wires {} {
   global held_clock_wires
   set block [ord::get_db_block]

@@ -23,7 +23,7 @@ TOP_VIEWS := $(BANK_ABSTRACT_LEF) $(BANK_ABSTRACT_LIB_SLOW)
 define top_stage
 $(eval $(call inputs_rule,$(TOP)/$(1).inputs,$(2),$(3) $(PLATFORM_SCRIPT) $(TOP_SDC),$(FLOW_VT) $(4)))
 $(TOP)/$(1).odb: $(TOP)/$(1).inputs | $(TOP)/reports
-	$(TOP_ENV) $(5) OUT_DB=$$@ $(run_openroad) $(3) > $(TOP)/$(1).log 2>&1 \
+	$(TOP_ENV) $(5) OUT_DB=$$@ $$(run_openroad) $(3) > $(TOP)/$(1).log 2>&1 \
 	  || { grep -E "ERROR|Error" $(TOP)/$(1).log | head -20; exit 1; }
 endef
 
@@ -179,7 +179,7 @@ $(TOP)/reports/$(1)_report.txt: $(TOP)/$(1).odb flow/top/report.tcl flow/top/flo
 	  $(TOP_ENV) FLOW_CORNERS=$$$$corner BLOCK_LIBS_SLOW=$(TOP_BANK_LIB_SLOW) BLOCK_LIBS_FAST=$(TOP_BANK_LIB_FAST) \
 	    IN_DB=$(TOP)/$(1).odb SDC_FILE=$(TOP_SDC) STAGE=$(1) PARASITICS=$(2) REPORT_DIR=$(TOP)/reports \
 	    LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) LAYER_RC="$(TOP_LAYER_RC)" \
-	    $(run_openroad) flow/top/report.tcl > $(TOP)/$(1)_report_$$$$corner.log 2>&1 \
+	    $$(run_openroad) flow/top/report.tcl > $(TOP)/$(1)_report_$$$$corner.log 2>&1 \
 	    || { grep -E "ERROR|Error" $(TOP)/$(1)_report_$$$$corner.log | head; exit 1; }; \
 	done
 	cat $(TOP)/reports/$(1)_slow.txt $(TOP)/reports/$(1)_fast.txt > $$@

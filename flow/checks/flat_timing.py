@@ -24,10 +24,11 @@ ALLOWED_WARNINGS = (
     re.compile(r"Warning 1521: propagated logic value 1 differs from constraint value of 0 on pin \S+/SE\."),
 )
 
-REPORT_KEYS = ("mode", "corner", "banks", "unannotated_drivers", "registers", "unclocked_registers", "end") + tuple(
+REPORT_KEYS = ("mode", "corner", "banks", "unannotated_drivers", "clock_gates", "registers",
+               "unclocked_registers", "end") + tuple(
     f"{check}_{scope}_{figure}" for check in ("setup", "hold") for scope in ("internal", "ports")
     for figure in ("wns_ps", "tns_ps", "failing"))
-LISTS = ("clock", "level", "sram", "unclocked", "unannotated")
+LISTS = ("clock", "level", "sram", "unclocked", "unannotated", "reference", "port_hold")
 
 
 def strip_netlist(source, target):
@@ -74,6 +75,8 @@ def read_report(path):
     clocks = {}
     levels = {}
     srams = []
+    references = {}
+    port_holds = []
     with open(path) as handle:
         for line in handle:
             fields = line.split()
@@ -86,6 +89,10 @@ def read_report(path):
                 levels.setdefault(pairs["clock"], []).append((fields[1], pairs))
             elif fields[0] == "sram":
                 srams.append((fields[1], pairs))
+            elif fields[0] == "reference":
+                references[fields[1]] = pairs
+            elif fields[0] == "port_hold":
+                port_holds.append((fields[1], pairs))
             elif fields[0] in REPORT_KEYS and len(fields) <= 2:
                 figures[fields[0]] = fields[1] if len(fields) > 1 else ""
             elif fields[0] not in LISTS:
@@ -93,7 +100,11 @@ def read_report(path):
     missing = [key for key in REPORT_KEYS if key not in figures]
     if missing:
         raise ValueError(f"{path} lacks {', '.join(missing)}")
-    return figures, clocks, levels, srams
+    if not references:
+        raise ValueError(f"{path} names no register that the port delays count from")
+    if not port_holds:
+        raise ValueError(f"{path} gives no hold figure of an input")
+    return figures, clocks, levels, srams, references, port_holds
 
 
 def log_faults(path):
@@ -121,11 +132,23 @@ class Summary:
         self.lines.append(f"INFO {name} {detail}")
 
 
-def judge(summary, mode, corner, figures, clocks, levels, srams):
+def judge(summary, mode, corner, figures, clocks, levels, srams, references, port_holds):
     tag = f"{mode}.{corner}"
     summary.item(figures["banks"] == "8", f"flat.banks.{tag}", f"{figures['banks']} itp_bank copies")
     summary.item(figures["unannotated_drivers"] == "0", f"flat.parasitics.{tag}",
                  f"{figures['unannotated_drivers']} drivers with loads but no parasitics")
+
+    # The registers that the port delays count from, picked with every clock
+    # gate's SE pin at 0
+    for clock, pairs in sorted(references.items()):
+        summary.note(f"flat.reference.{tag}.{clock}", f"{pairs['pin']} ({figures['clock_gates']} clock gates "
+                     f"with SE at 0)")
+
+    # The inputs with the least hold slack, and the hold that each needs
+    for port, pairs in port_holds:
+        summary.note(f"flat.port_hold.{tag}.{port}", f"{float(pairs['slack_ps']):+.1f} ps from the flat mean, "
+                     f"needs {float(pairs['needed_ps']):.1f} ps after the {pairs['clock']} edge at its pin "
+                     f"({pairs['endpoint']})")
 
     # Slack inside and across the levels, judged, and at the ports, reported
     for check in ("setup", "hold"):
@@ -206,10 +229,10 @@ def check(args, summary):
         summary.item(not faults, f"flat.log.{mode}.{corner}",
                      f"{len(faults)} warnings or errors" + (f", first: {faults[0]}" if faults else ""))
         try:
-            figures, clocks, levels, srams = read_report(stem + ".txt")
+            figures, clocks, levels, srams, references, port_holds = read_report(stem + ".txt")
             if (figures["mode"], figures["corner"]) != (mode, corner):
                 raise ValueError(f"{stem}.txt holds {figures['mode']} at {figures['corner']}")
-            judge(summary, mode, corner, figures, clocks, levels, srams)
+            judge(summary, mode, corner, figures, clocks, levels, srams, references, port_holds)
         except (OSError, ValueError, IndexError, KeyError) as error:
             summary.item(False, f"flat.report.{mode}.{corner}", f"{type(error).__name__}: {error}")
 

@@ -43,25 +43,41 @@ proc read_parasitics {banks} {
 # since the timer takes in the SDC's port loads only on a fresh read.
 read_parasitics $banks
 
+# Clock gates in shift
+# With SE held at 1 the timer turns off the kit ICG's unconditional arc,
+# which is its only rising one, and every gated register goes unclocked.
+# Every clock gate's SE pin is therefore set to 0 before the SDC is read,
+# which leaves the enable undecided and the gate passing both edges with the
+# same delays. In func scan_en holds them at 0 anyway. Set only after the
+# SDC, they were still at 1 when the SDC picked the register that port
+# delays count from by its clock arrival, so in shift that pick saw only the
+# ungated registers (runs R19 and R22), and the hold margins of the ports
+# read about 9 ps (SS) and 3 ps (FF) too good.
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+foreach gate $gates {
+  set_case_analysis 0 [get_pins [get_full_name $gate]/SE]
+}
+
 # Constraints
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 # The top's SDC derates no SRAM, since the top holds none. The banks' SRAMs
 # have only a typical view, so they take 10% each way here, as in the bank's
 # own SDC.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
-
-# Clock gates in shift
-# With SE held at 1 the timer turns off the kit ICG's unconditional arc,
-# which is its only rising one, and every gated register goes unclocked. Such
-# SE pins are set to 0 here instead, which leaves the enable undecided and
-# the gate passing both edges with the same delays.
-foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+foreach gate $gates {
   set test_enable [get_pins [get_full_name $gate]/SE]
-  if {[sta::pin_sim_logic_value $test_enable] eq "1"} {
-    set_case_analysis 0 $test_enable
+  if {[sta::pin_sim_logic_value $test_enable] ne "0"} {
+    error "flat_timing: [get_full_name $test_enable] is at [sta::pin_sim_logic_value $test_enable] after the SDC"
   }
+}
+
+# The registers that the SDC's port delays count from, by clock
+set references [dict create]
+foreach key [array names ::clock_arrival::chosen] {
+  set comma [string first , $key]
+  dict set references [string range $key 0 [expr {$comma - 1}]] [string range $key [expr {$comma + 1}] end]
 }
 
 # Port paths
@@ -109,6 +125,10 @@ puts $report "corner $corner"
 puts $report "banks [llength $banks]"
 puts $report "unannotated_drivers [llength $unannotated]"
 foreach name [lrange $unannotated 0 9] { puts $report "unannotated $name" }
+puts $report "clock_gates [llength $gates]"
+dict for {clock pin} $references {
+  puts $report "reference $clock pin $pin"
+}
 
 # Endpoint slacks by path group, from a report in the end format
 proc group_slacks {side args} {
@@ -151,6 +171,36 @@ foreach {check side} {setup max hold min} {
     puts $report [format "%s_%s_tns_ps %.2f" $check $scope $tns]
     puts $report "${check}_${scope}_failing $count"
   }
+}
+
+# Hold at the inputs
+# For the ten inputs with the least hold slack from the flat mean: that
+# slack, and the hold that the port needs counted from its clock's edge at
+# the clock pin, which is the time at which the port delay's register sees
+# that edge early, less the slack. Every input's hold delay is 0 ps in the
+# SDC. The paths are read out first, since a pin's arrival asked for among
+# them frees them (the timer crashed on the next path).
+set port_holds {}
+foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -group_path_count 100000 \
+    -endpoint_path_count 1] {
+  set port [get_full_name [get_property $path_end startpoint]]
+  set slack [sta::time_sta_ui [$path_end slack]]
+  if {![dict exists $port_holds $port] || $slack < [lindex [dict get $port_holds $port] 0]} {
+    dict set port_holds $port [list $slack [get_name [get_property $path_end startpoint_clock]] \
+      [get_full_name [get_property $path_end endpoint]]]
+  }
+}
+if {![dict size $port_holds]} {
+  error "flat_timing: no hold path from an input"
+}
+foreach {port values} [lrange [lsort -stride 2 -index {1 0} -real [dict get $port_holds]] 0 19] {
+  lassign $values slack clock endpoint
+  if {![dict exists $references $clock]} {
+    error "flat_timing: no register for the port delays of $clock"
+  }
+  set launch [get_property [get_pins [dict get $references $clock]] arrival_min_rise]
+  puts $report [format "port_hold %s clock %s slack_ps %.2f needed_ps %.2f endpoint %s" \
+    $port $clock $slack [expr {$launch - $slack}] $endpoint]
 }
 
 # Worst paths

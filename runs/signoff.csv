@@ -21,19 +21,19 @@ itp_bank_b,bench_lookup_rate_pct,100
 itp_bank_b,bench_train_rate_pct,100
 itp_bank_b,bench_window_end_ns,2148
 itp_bank_b,bench_window_start_ns,266
-itp_bank_b,cell_area_um2,3146.26
+itp_bank_b,cell_area_um2,3147.03
 itp_bank_b,core_area_um2,9010.7
 itp_bank_b,die_area_um2,9227.83
-itp_bank_b,eco_changed_pct,0.470046
+itp_bank_b,eco_changed_pct,0.447005
 itp_bank_b,excepted_endpoints,0
 itp_bank_b,exceptions,2
-itp_bank_b,hold_slack_ns,0.005092
+itp_bank_b,hold_slack_ns,0.004931
 itp_bank_b,period_ns,1.176
 itp_bank_b,power_mw,26.192
-itp_bank_b,setup_slack_ns,0.007655
+itp_bank_b,setup_slack_ns,0.0083
 itp_bank_b,synth_cells,19190
 itp_bank_b,timed_endpoints,14306
-itp_bank_b,wire_length_um,153868
+itp_bank_b,wire_length_um,153877
 musette_itp,bench_cycles,1932
 musette_itp,bench_lookup_rate_pct,100
 musette_itp,bench_train_rate_pct,100

@@ -121,6 +121,6 @@ CLOCK_GUARD_DB ?= $(BANK_B)/cleared.odb
 .PHONY: clock-guard-bad
 clock-guard-bad: $(CLOCK_GUARD_DB)
 	@mkdir -p $(BUILD)/checks_b/clock_guard_bad
-	IN_DB=$(CLOCK_GUARD_DB) OUT_DIR=$(BUILD)/checks_b/clock_guard_bad $(run_openroad) eco/clock_guard_bad.tcl \
+	$(FLOW_ENV) IN_DB=$(CLOCK_GUARD_DB) OUT_DIR=$(BUILD)/checks_b/clock_guard_bad $(run_openroad) eco/clock_guard_bad.tcl \
 	  > $(BUILD)/checks_b/clock_guard_bad.log 2>&1 || { tail -5 $(BUILD)/checks_b/clock_guard_bad.log; exit 1; }
 	@grep "^clock_guard_bad:" $(BUILD)/checks_b/clock_guard_bad.log

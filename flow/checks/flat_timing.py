@@ -145,7 +145,7 @@ def judge(summary, mode, corner, figures, clocks, levels, srams, references, por
                      f"with SE at 0)")
 
     # The inputs with the least hold slack, and the hold that each needs
-    for port, pairs in port_holds:
+    for port, pairs in sorted(port_holds, key=lambda item: float(item[1]["slack_ps"]))[:10]:
         summary.note(f"flat.port_hold.{tag}.{port}", f"{float(pairs['slack_ps']):+.1f} ps from the flat mean, "
                      f"needs {float(pairs['needed_ps']):.1f} ps after the {pairs['clock']} edge at its pin "
                      f"({pairs['endpoint']})")

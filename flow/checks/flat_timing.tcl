@@ -174,12 +174,13 @@ foreach {check side} {setup max hold min} {
 }
 
 # Hold at the inputs
-# For the ten inputs with the least hold slack from the flat mean: that
-# slack, and the hold that the port needs counted from its clock's edge at
-# the clock pin, which is the time at which the port delay's register sees
-# that edge early, less the slack. Every input's hold delay is 0 ps in the
-# SDC. The paths are read out first, since a pin's arrival asked for among
-# them frees them (the timer crashed on the next path).
+# For every input that starts the worst hold path to some endpoint, least
+# slack first (the summary gives ten): its hold slack from the flat mean, and
+# the hold that it needs counted from its clock's edge at the clock pin,
+# which is the time at which the port delay's register sees that edge early,
+# less the slack. Every input's hold delay is 0 ps in the SDC. The paths are
+# read out first, since a pin's arrival asked for among them frees them (the
+# timer crashed on the next path).
 set port_holds {}
 foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -group_path_count 100000 \
     -endpoint_path_count 1] {
@@ -193,7 +194,7 @@ foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay mi
 if {![dict size $port_holds]} {
   error "flat_timing: no hold path from an input"
 }
-foreach {port values} [lrange [lsort -stride 2 -index {1 0} -real [dict get $port_holds]] 0 19] {
+foreach {port values} [lsort -stride 2 -index {1 0} -real [dict get $port_holds]] {
   lassign $values slack clock endpoint
   if {![dict exists $references $clock]} {
     error "flat_timing: no register for the port delays of $clock"

@@ -306,6 +306,20 @@ $(eval $(call verdict,handoff,$(addprefix $(VERDICTS)/,itp_bank musette_itp itp_
 signoff: $(addprefix $(VERDICTS)/,$(SIGNOFF_VERDICTS))
 	@$(MAKE) --no-print-directory verdicts
 
+# The release build: one make of both revisions, both levels and every
+# verdict, with the release bars. Peak memory of single OpenROAD sessions as
+# measured in run R24 (build/memory.txt): A top route 17.2 GB, B bank routes
+# and ECO 10.0 to 10.7 GB, B top routes and ECO 8.1 to 9.1 GB, top sign-off
+# about 11 GB. With two jobs the worst pair (A top route beside the B bank's
+# ECO, or beside the bank's sign-off) stays under 30 GB of the machine's 47 GB.
+# The A top chain is serial and always holds one of the two slots; the other
+# takes the bank's sign-off, the B bank and the other verdicts in turn. Eight
+# router threads are the count that every recorded database was made with.
+RELEASE_SETTINGS := -j2 NUM_THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release
+.PHONY: release
+release:
+	$(MAKE) --no-print-directory $(RELEASE_SETTINGS) signoff
+
 # The verdicts on file, without running anything again
 .PHONY: verdicts
 verdicts:

@@ -57,17 +57,17 @@ musette_itp_b,bench_lookup_rate_pct,100
 musette_itp_b,bench_train_rate_pct,100
 musette_itp_b,bench_window_end_ns,2148
 musette_itp_b,bench_window_start_ns,266
-musette_itp_b,cell_area_um2,2543.69
+musette_itp_b,cell_area_um2,2543.79
 musette_itp_b,core_area_um2,111759
 musette_itp_b,die_area_um2,113244
-musette_itp_b,eco_changed_pct,0.358386
+musette_itp_b,eco_changed_pct,0.33761
 musette_itp_b,excepted_endpoints,8
 musette_itp_b,exceptions,4
-musette_itp_b,hold_slack_ns,0.001417
+musette_itp_b,hold_slack_ns,0.00119
 musette_itp_b,max_delays_ns,1.176
 musette_itp_b,period_ns,1.176
-musette_itp_b,power_mw,217.042
-musette_itp_b,setup_slack_ns,0.01129
+musette_itp_b,power_mw,217.041
+musette_itp_b,setup_slack_ns,0.01083
 musette_itp_b,synth_cells,13036
 musette_itp_b,timed_endpoints,14214
-musette_itp_b,wire_length_um,327046
+musette_itp_b,wire_length_um,327045

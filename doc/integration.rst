@@ -492,6 +492,32 @@ with the wires annotated that register (``u_bank0/b3_base_set[4]``) lies
 7.9 ps (SS) and 7.2 ps (FF) before the mean. The check now reads the
 parasitics first.
 
+Hold at the inputs in shift mode
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In shift mode both clocks run at 10 ns, but hold is checked at the same
+edge as in ``func``, and the flat timing check times the D and SI pins of
+the scan flops in both modes. Each input therefore needs the same hold in
+shift as in ``func``: the figures of the table above hold in shift too. The
+scan inputs need less than the three ports of the table. The worst of them,
+``scan_in[49]`` into ``u_path_history.checkpoint_q[267]``, had +8.3 ps of
+hold slack from the flat mean at FF and needs 282.2 ps after the ``clk``
+edge at the ``clk`` pin in revision A (run R24, on release 1.0's A
+databases). ``scan_en`` is held by the mode and has no hold path in either
+sign-off mode; its timing in the chip is given under Scan above.
+
+Until run R24 the check's shift-mode port figures read 9.0 ps (SS) and
+2.7 ps (FF) better than these (+13.8 ps and +6.7 ps at ``pv_valid`` in
+revision A, runs R19 and R22). The check set the bank clock gates' test
+pins to 0 only after the SDC had picked the register that the port delays
+count from, and at that moment ``scan_en`` held those pins at 1, so that
+the pick saw only the registers of the top. It now sets them before the SDC
+is read; the SDC then picks the same register in both modes
+(``u_bank5/b3_key[14]`` at SS and ``u_bank6/u_shb.g_entry[6].entry[58]``
+at FF in revision A), and the shift-mode figures equal the functional ones.
+The hold that a port needs after the clock edge at its pin does not depend
+on that register, so that column of the table was right before as well.
+
 Revisions A and B
 -----------------
 

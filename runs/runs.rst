@@ -353,3 +353,12 @@ this table.
      - 0
      - 0 markers against clock nets (router's check, new session); sign-off ``routing`` and ``drc`` pass (``--only``)
      - 0 of 440 bank clock nets changed (own check); held top and full sign-off not run
+   * - R24
+     - B, both levels
+     - held B of both levels by ``make -j2 NUM_THREADS=8 b-top`` at ``36243ad`` from R22's A databases, through the ``cleared`` stage, the final stage and the views; record ``runs/r24_held_b.rst``
+     - B +8.3 bank, +10.8 top
+     - 0
+     - B +4.9 bank, +1.2 top (10 ps uncertainty)
+     - 0
+     - 0 markers against clock nets after one cleared route on each level; sign-off ``routing`` PASS on both, ``drc`` PASS on the bank, not read on the top
+     - 0 of 440 and 0 of 401 clock nets changed (own check); ``itp_bank_b`` SIGNOFF PASS with ``--record``; the top's whole sign-off not read (machine replaced); flat timing 0 failed, figures not read; peak memory of each B stage and of A's top route (17.19 GB)

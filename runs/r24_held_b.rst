@@ -162,18 +162,21 @@ All at eight threads.
 A's top route, the largest session of the make, ran again on R22's inputs
 in a build folder of its own: 17.19 GB and 2,366 s, and its ``routed.odb``
 came out byte for byte as R22's (MD5 ``999ff822a50f...``). The sign-off of a
-top held about 11 GB in its Python process, that of a bank with ``-j 6``
-beside B's top stages about 7 GB, and a flat timing session 2.7 to 2.8 GB.
+top held about 11 GB in its Python process; a bank's sign-off with ``-j 6``
+and a B top stage beside it held about 17.6 GB together; a flat timing
+session held 2.7 to 2.8 GB.
 
 The machine's peak during R24 was 31.4 GB, with A's top route (16.4 GB),
 B's bank ECO (10.3 GB) and a flat timing session (2.8 GB) side by side,
 which is more than the release make runs at once. From these figures,
 ``make release`` runs ``make signoff`` with two jobs, eight threads a
-session and six sign-off jobs: A's top chain is serial and holds one slot,
-and its largest session beside the largest of any other target (the B
-bank's ECO, 10.7 GB, or a bank's sign-off) stays under 30 GB of the
-machine's 47 GB. A top's sign-off (about 11 GB) beside B's top stages
-(at most 9.1 GB) stays near 20 GB.
+session and ten sign-off jobs (R22's count): A's top chain is serial and
+holds one slot, and its largest session beside the largest of any other
+target (the B bank's ECO, 10.7 GB, or a bank's sign-off) stays near 30 GB
+of the machine's 47 GB. A top's sign-off (about 11 GB at six jobs) beside
+B's top stages (at most 9.1 GB) stays near 20 GB. The sign-off's memory at
+ten jobs was not measured; R22's make ran with ten beside the other slot and
+was killed only while two sessions of about 8 GB ran outside it.
 
 The stage's clock-wire comparison on a bad input
 ------------------------------------------------

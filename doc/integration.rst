@@ -550,19 +550,26 @@ judges B with configurations of its own against the A databases.
    * - Instances added, resized or moved
      -
      - at most 3% of each level's A count: bank 0.47%, top 0.36%
-       (sign-off's count, R17 and R19)
+       (sign-off's count, R17 and R19, release 1.0's ECO route); bank
+       0.447%, top 0.338% with the clock tree held (R24)
    * - Setup, hold (FF), worst signal slew
      - bank +7.5 ps, +10.0 ps, 154.7 ps; top +10.3 ps, +3.5 ps, 155.1 ps (R16, R17, R19)
      - bank +7.7 ps, +5.1 ps, 120.0 ps; top +11.3 ps, +1.4 ps, within 120 ps
-       (R17, R19; SIGNOFF PASS, with the own wiring check open)
+       (R17, R19; SIGNOFF PASS, with the own wiring check open); with the
+       clock tree held, bank +8.3 ps, +4.9 ps (SIGNOFF PASS), top +10.8 ps,
+       +1.2 ps (sign-off's figures, its verdict not read; R24)
 
 For the chip, B replaces A without any change to the floorplan, the power
 connection or the clock tree's cells. Only its netlist, parasitics, Liberty
 views and SDCs differ, and the chip must time B with B's SDCs, whose hold
-uncertainty and transition limits are the tighter ones. Note that B's ECO
-route moved the wires of 27 of the bank's 440 clock nets and 7 of the top's
-401 beside the nets that it touched (R17, R19), so B's clock arrivals differ from
-A's by what those wires change, and B's own views carry them.
+uncertainty and transition limits are the tighter ones. Note that release
+1.0's ECO route moved the wires of 27 of the bank's 440 clock nets and 7 of
+the top's 401 beside the nets that it touched (R17, R19), so that B's clock
+arrivals there differ from A's by what those wires change, and B's own
+views carry them. The flow now holds A's clock wires through the ECO and
+clears the markers that the new signal wires leave against them; run R24
+built B so on both levels and moved none of the 440 and 401 clock wires,
+but no make from an empty build folder has yet run that flow to its end.
 
 Views
 -----

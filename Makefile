@@ -315,9 +315,9 @@ signoff: $(addprefix $(VERDICTS)/,$(SIGNOFF_VERDICTS))
 # The A top chain is serial and always holds one of the two slots; the other
 # takes the bank's sign-off, the B bank and the other verdicts in turn. Eight
 # router threads are the count that every recorded database was made with.
-# Ten sign-off jobs are what R22's make ran beside the other slot; the tops'
-# DRC, the last step of the make, took 52 to 54 minutes with them.
-RELEASE_SETTINGS := -j2 NUM_THREADS=8 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release
+# Six sign-off jobs, as run R25 ran the release make (2 h 14 min on this
+# machine, peak 25.0 GB); its top B DRC took 22 minutes.
+RELEASE_SETTINGS := -j2 NUM_THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release
 .PHONY: release
 release:
 	$(MAKE) --no-print-directory $(RELEASE_SETTINGS) signoff

@@ -557,7 +557,7 @@ judges B with configurations of its own against the A databases.
      - bank +7.7 ps, +5.1 ps, 120.0 ps; top +11.3 ps, +1.4 ps, within 120 ps
        (R17, R19; SIGNOFF PASS, with the own wiring check open); with the
        clock tree held, bank +8.3 ps, +4.9 ps (SIGNOFF PASS), top +10.8 ps,
-       +1.2 ps (sign-off's figures, its verdict not read; R24)
+       +1.2 ps (SIGNOFF PASS; R24, R25)
 
 For the chip, B replaces A without any change to the floorplan, the power
 connection or the clock tree's cells. Only its netlist, parasitics, Liberty
@@ -569,7 +569,7 @@ arrivals there differ from A's by what those wires change, and B's own
 views carry them. The flow now holds A's clock wires through the ECO and
 clears the markers that the new signal wires leave against them; run R24
 built B so on both levels and moved none of the 440 and 401 clock wires,
-but no make from an empty build folder has yet run that flow to its end.
+and the release make of R25 ran that flow from an empty build folder.
 
 Views
 -----

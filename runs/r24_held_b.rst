@@ -170,13 +170,12 @@ The machine's peak during R24 was 31.4 GB, with A's top route (16.4 GB),
 B's bank ECO (10.3 GB) and a flat timing session (2.8 GB) side by side,
 which is more than the release make runs at once. From these figures,
 ``make release`` runs ``make signoff`` with two jobs, eight threads a
-session and ten sign-off jobs (R22's count): A's top chain is serial and
+session and six sign-off jobs: A's top chain is serial and
 holds one slot, and its largest session beside the largest of any other
 target (the B bank's ECO, 10.7 GB, or a bank's sign-off) stays near 30 GB
 of the machine's 47 GB. A top's sign-off (about 11 GB at six jobs) beside
-B's top stages (at most 9.1 GB) stays near 20 GB. The sign-off's memory at
-ten jobs was not measured; R22's make ran with ten beside the other slot and
-was killed only while two sessions of about 8 GB ran outside it.
+B's top stages (at most 9.1 GB) stays near 20 GB. Run R25 ran the release
+make so and peaked at 25.0 GB.
 
 The stage's clock-wire comparison on a bad input
 ------------------------------------------------

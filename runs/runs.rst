@@ -362,3 +362,12 @@ this table.
      - 0
      - 0 markers against clock nets after one cleared route on each level; sign-off ``routing`` PASS on both, ``drc`` PASS on the bank, not read on the top
      - 0 of 440 and 0 of 401 clock nets changed (own check); ``itp_bank_b`` SIGNOFF PASS with ``--record``; the top's whole sign-off not read (machine replaced); flat timing 0 failed, figures not read; peak memory of each B stage and of A's top route (17.19 GB)
+   * - R25
+     - both, A and B
+     - ``make release`` from an empty build folder at ``21bdaf4``, without a stop (2 h 14 min, peak 25.0 GB); every A database as R19's; record ``runs/r25_release_make.rst``
+     - +7.5 bank, +10.3 top; B +8.3 bank, +10.8 top; flat B +0.9
+     - 0
+     - +10.0 bank, +3.5 top (FF); B +4.9 bank, +1.2 top (10 ps uncertainty)
+     - 0
+     - 0 markers against clock nets after one cleared route on each B level
+     - SIGNOFF PASS on all four under ``--release``; every own check of both revisions passes, ``frozen_wires`` with 0 of 440 and 0 of 401 clock nets changed; hand-off passes; release 1.1

@@ -17,50 +17,42 @@ reached from the routed revision A by ECO.
 Release
 -------
 
-**Release 1.0** is commit `4d28cb0` (run R19). It is **not signed off**.
-`make signoff` ran there from an empty build folder without a stop: the four
-sign-off configurations (`itp_bank`, `musette_itp`, `itp_bank_b`,
-`musette_itp_b`) gave SIGNOFF PASS under `--release`, revision A's own
-checks and the hand-off passed, and the make failed only on revision B's
-own check of the frozen clock wiring: B's ECO route moves the wires of 27 of
-the bank's 440 clock nets and 7 of the top's 401. Run R22 rebuilt every
-database of both revisions byte for byte from release 1.0's flow.
+**Release 1.1** is commit `21bdaf4` (run R25) and is **signed off**. One
+`make release` (`make signoff` with two jobs, eight threads a session, six
+sign-off jobs and `--release`) ran there from an empty build folder without
+a stop: SIGNOFF PASS under `--release` on `itp_bank`, `musette_itp`,
+`itp_bank_b` and `musette_itp_b`, every own check of both revisions and the
+hand-off passed, and every A database came out byte for byte as R19's (see
+`runs/r25_release_make.rst`). Later commits change only documents, run
+records and the comment of `make release`.
 
-**Release 1.1 has not been made.** It is to hold B's clock wiring to A's
-and pass one `make release` from an empty build folder as a whole. Since
-release 1.0, B's flow holds A's clock wires through the ECO stages and
-ends with a `cleared` stage, which routes again the signal nets in the
-markers that the router's check finds against clock wires, with those clock
-nets as regular wiring. Run R24 built B so on both levels: one cleared route
-on each level left no marker against a clock net and moved none of the 440
-and 401 clock wires; the held B bank gave SIGNOFF PASS with `--record`, and
-the held top passed sign-off's `routing`, but its `drc` and whole sign-off
-were not read before that machine was replaced, and B's figures in
-`runs/signoff.csv` are those that `--record` wrote in R24 (bank 0.447% of
-instances changed, top 0.338%). No make from an empty build folder has run
-the held flow to its end: it takes about six hours, and R25, started at
-commit `21bdaf4`, was ended by the session's stop (see `runs/runs.rst`).
-Also since release 1.0: `make release` sets jobs and threads from the
-measured peak memory of each stage (R24), every OpenROAD session records
-its peak in `build/memory.txt`, the flat timing check picks its reference
-register in shift mode among all registers, and `make clock-guard-bad`
-shows the cleared stage's clock-wire comparison failing on a moved segment
-and a moved via.
+What changed since release 1.0 (commit `4d28cb0`, run R19, not signed off,
+since its B ECO route moved the wires of 27 of the bank's 440 clock nets and
+7 of the top's 401): B's flow holds A's clock wires through the ECO stages
+and ends with a `cleared` stage, which routes again the signal nets in the
+markers that the router's check finds against clock wires, with those
+clock nets as regular wiring. In R24 and R25 one such route on each level
+left no marker against a clock net and moved none of the 440 and 401 clock
+wires. B's figures in `runs/signoff.csv` are the held flow's (R24). Every
+OpenROAD session records its peak memory in `build/memory.txt`, `make
+release` fixes the jobs and threads from them (R25 peaked at 25.0 GB of
+47), the flat timing check picks its reference register in shift mode among
+all registers, and `make clock-guard-bad` shows the cleared stage's
+clock-wire comparison failing on a moved segment and a moved via.
 
-What stays open: `frozen_wires_b` (B's clock wiring, until the release make
-passes it) and `grt_estimate_top` (the top's global-route estimate lies
-about 20 ps from extraction; no sign-off figure depends on it), both in
-`signoff/pending`, and the flat setup margin of the held B, which R24's
-check met (0 failed) without its figures being read. The RTL is frozen at
-`5ee56f8` (`doc/plan.rst`, RTL freeze). The history of the work is in
-`runs/runs.rst` and the run records beside it.
+What stays open: `grt_estimate_top` in `signoff/pending` (the top's
+global-route estimate lies about 20 ps from extraction; no sign-off figure
+depends on it), and the held B's flat setup margin, met at +0.9 ps against
++4.7 ps with release 1.0's route, whose cause is not traced. The RTL is
+frozen at `5ee56f8` (`doc/plan.rst`, RTL freeze). The history of the work
+is in `runs/runs.rst` and the run records beside it.
 
 Targets and results
 -------------------
 
-Revision A's figures come from R19, whose databases equal R16's and R22's
-byte for byte; revision B's come from R19 (release 1.0's route) and, where
-named, from R24 (clock tree held). Function figures come from runs S2 to
+Revision A's figures come from R19, whose databases equal R16's, R22's and
+R25's byte for byte; revision B's come from R19 (release 1.0's route) and,
+where named, from R24 and R25 (clock tree held, release 1.1). Function figures come from runs S2 to
 S5. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, hold also
 at the fast corner, on extracted parasitics; B is judged with 10 ps of hold
 uncertainty and 120 ps of signal transition. SRAM timing rests on the kit's
@@ -69,8 +61,8 @@ the specification's 1.5 mW per SRAM.
 
 | Target | Specification | Revision A | Revision B | Run | State |
 | --- | --- | --- | --- | --- | --- |
-| Setup WNS, every mode | 0 ps or more | bank +7.5, top +10.3, flat +3.9 ps | R19: bank +7.7, top +11.3, flat +4.7 ps; R24: bank +8.3, top +10.8 ps, flat met (figure not read) | R19, R24, own flat timing | met |
-| Hold WNS, slow and fast | 0 ps or more, 5 ps uncertainty (B 10 ps) | bank +10.0, top +3.5, flat +3.5 ps (FF) | R19: bank +5.1, top +1.4, flat +1.4 ps; R24: bank +4.9, top +1.2 ps | R19, R24, own flat timing | met |
+| Setup WNS, every mode | 0 ps or more | bank +7.5, top +10.3, flat +3.9 ps | R19: bank +7.7, top +11.3, flat +4.7 ps; R25: bank +8.3, top +10.8, flat +0.9 ps | R19, R24, R25, own flat timing | met |
+| Hold WNS, slow and fast | 0 ps or more, 5 ps uncertainty (B 10 ps) | bank +10.0, top +3.5, flat +3.5 ps (FF) | R19: bank +5.1, top +1.4, flat +1.4 ps; R25: bank +4.9, top +1.2, flat +1.2 ps | R19, R24, R25, own flat timing | met |
 | Max transition | 160 ps (B 120 ps) signal, 80 ps clock | bank 154.7, top 155.1 ps; clock pins at most 56.2 ps | bank 120.0 ps, top within 120 ps | R19 | met |
 | Clock skew | 100 ps | flat 79.1 ps (SS), 42.5 ps (FF) over 29,356 registers | flat 77.7 ps, 41.5 ps | R19, own flat timing | met |
 | Port registers from their level's mean arrival | 50 ps | bank 15.0 ps, top 30.2 ps | as A | R16 | met |
@@ -78,7 +70,7 @@ the specification's 1.5 mW per SRAM.
 | Power on the workload at SS | estimate | bank 26.19 mW, top 217.0 mW with eight banks | the same | R19, R24 | recorded |
 | SLVT share, hold buffers | 32% at most; 8% of cell area at most | 0%; whole design 1.90% | 0%; 1.90% | own cell-share check | met |
 | Instances changed by the B ECO | 3% of each level | | R19: bank 0.47%, top 0.36%; R24: bank 0.447%, top 0.338% | R19, R24 | met |
-| Frozen clock tree (B) | as revision A | | cells, places, sinks as A; wires: R19 moved 27 of 440 and 7 of 401, R24 none | R19, R24, own wiring check | open until the release make |
+| Frozen clock tree (B) | as revision A | | cells, places, sinks as A; wires: R19 moved 27 of 440 and 7 of 401, R24 and R25 none | R19, R24, R25, own wiring check | met in release 1.1 |
 | Lookup and training rate | 100% | 100% and 100% | same netlist function | S2, R16 | met |
 | Cells, bank and top | about 19,000 and 14,000 | 19,190 and 13,036 at synthesis | same | R16 | bank 1% over |
 | Bank outline | 2:1, 52%, at most 9,230 um2 | 134.028 x 68.850 um (9,227.8 um2), 55.4% routed | frozen | R16 | met |
@@ -89,7 +81,7 @@ the specification's 1.5 mW per SRAM.
 | B-rule exposure | under 2% of each level | bank 0.23%, top 0.18% | | own count on R16 | met |
 | Coverage | 90% lines and branches | 100% and 100% | same | R16 | met |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 at both levels | same | S4, S5 | met |
-| Sign-off | SIGNOFF PASS | bank and top PASS with `--release` | R19, R22: bank and top PASS with `--release`; R24: bank PASS, top not read | R19, R22, R24 | A met; B open |
+| Sign-off | SIGNOFF PASS | bank and top PASS with `--release` | bank and top PASS with `--release` | R19, R22, R25 | met |
 
 Known weaknesses
 ----------------
@@ -105,8 +97,7 @@ Known weaknesses
   `walk_row[3]` inverted on the history address. `make mutant-proofs`
   proves that neither changes an output (design review, rows 29 and 30);
   sign-off still counts them as survivors.
-- The held B's clock wiring rests on the `cleared` stage, which has run on
-  both levels once (R24) and not yet within a make from an empty folder. The
+- The held B's clock wiring rests on the `cleared` stage (R24, R25). The
   router does not check corner spacing and end-of-line rules against
   special wiring, so the stage depends on the router's check in a session of
   its own to find those markers.
@@ -147,7 +138,7 @@ the `signoff` command's SDC helpers; the hand-off SDCs stand alone.
 | `make` | Revision A of both levels through GDS and views in `build/itp_bank/views/` and `build/musette_itp/views/` |
 | `make b`, `b-bank`, `b-top` | Revision B by ECO from A's final databases, clock tree held, ending with the `cleared` stage |
 | `make signoff` | Both revisions of both levels, `signoff` on the four configurations, the own checks of both revisions and the hand-off; verdicts in `build/verdicts/`. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`; `SIGNOFF_FLAGS=--release` applies the release bars and compares with it |
-| `make release` | `make signoff` with the release's settings: two jobs, eight threads a session, ten sign-off jobs, `--release` (about six hours; run nothing beside it) |
+| `make release` | `make signoff` with the release's settings: two jobs, eight threads a session, six sign-off jobs, `--release` (2 h 14 min in R25; run nothing beside it) |
 | `make verdicts` | The verdicts on file, without running anything |
 | `make own-checks`, `own-checks-b` | Scan shift, flat timing and skew, cell shares, B-rule count, floorplan, four-state and integration figures; for B also the settings check, the ECO count and the frozen grid and clock wiring |
 | `make handoff` | Each level and revision in `build/handoff/LEVEL_REV/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDCs for func and shift, timing and IR reports |

@@ -53,7 +53,7 @@ all: views-bank views-top
 # not when a date does: each .inputs file is rewritten only if its content
 # differs. Arguments: the .inputs file, built inputs, sources, settings.
 define inputs_rule
-$(1): $(2) FORCE
+$(1): $(2) FORCE | $(filter $(BUILD)/%,$(3))
 	@mkdir -p $$(@D)
 	@{ md5sum $(2) $(3) | cut -d ' ' -f 1; echo '$(4)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -98,9 +98,11 @@ $(BANK)/$(1).odb: $(BANK)/$(1).inputs
 	  || { grep -E "ERROR|Error" $(BANK)/$(1).log | head -20; exit 1; }
 endef
 
-FLOORPLAN_SETTINGS := UTILIZATION=$(UTILIZATION) HISTORY_SRAM=$(HISTORY_SRAM) WAY_SRAMS=$(WAY_SRAMS)
+BANK_CORE ?=
+FLOORPLAN_SETTINGS := UTILIZATION=$(UTILIZATION) HISTORY_SRAM=$(HISTORY_SRAM) WAY_SRAMS=$(WAY_SRAMS)$(if $(BANK_CORE), BANK_CORE=$(BANK_CORE))
 $(eval $(call bank_stage,floorplan,$(BANK)/synth.v,flow/floorplan.tcl,$(FLOORPLAN_SETTINGS),\
-  SYNTH_NETLIST=$(BANK)/synth.v UTILIZATION=$(UTILIZATION) HISTORY_SRAM="$(HISTORY_SRAM)" WAY_SRAMS="$(WAY_SRAMS)"))
+  SYNTH_NETLIST=$(BANK)/synth.v UTILIZATION=$(UTILIZATION) HISTORY_SRAM="$(HISTORY_SRAM)" WAY_SRAMS="$(WAY_SRAMS)" \
+  BANK_CORE="$(BANK_CORE)"))
 $(eval $(call bank_stage,scan,$(BANK)/floorplan.odb,flow/scan_swap.tcl,,IN_DB=$(BANK)/floorplan.odb))
 $(eval $(call bank_stage,pdn,$(BANK)/scan.odb,flow/pdn.tcl,,IN_DB=$(BANK)/scan.odb))
 $(eval $(call bank_stage,global_place,$(BANK)/pdn.odb,flow/place.tcl,PLACE_DENSITY=$(PLACE_DENSITY),\
@@ -283,12 +285,13 @@ OWN_CHECKS := scan-shift flat-timing cell-share b-exposure-final check-floorplan
 VERDICTS := $(BUILD)/verdicts
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
-SIGNOFF_VERDICTS := itp_bank musette_itp itp_bank_b musette_itp_b own-checks own-checks-b handoff
+SIGNOFF_VERDICTS := itp_bank musette_itp itp_bank_b musette_itp_b itp_bank_900 musette_itp_900 own-checks \
+  own-checks-b own-checks-900 handoff
 .PHONY: signoff own-checks check-floorplan-final
 
 # Arguments: verdict, prerequisites, command.
 define verdict
-$(VERDICTS)/$(1): $(2) FORCE
+$(VERDICTS)/$(1): $(2) FORCE | $(filter $(BUILD)/%,$(3))
 	@mkdir -p $$(@D)
 	@if $(3) > $(VERDICTS)/$(1).log 2>&1; then echo PASS > $$@; else echo FAIL > $$@; fi
 	@echo "$(1): $$$$(cat $$@), $$$$(tail -1 $(VERDICTS)/$(1).log)"
@@ -298,9 +301,12 @@ $(eval $(call verdict,itp_bank,$(BANK_VIEWS)/itp_bank.lef,$(call signoff_run,itp
 $(eval $(call verdict,musette_itp,$(TOP_HANDOFF)/musette_itp.lef $(VERDICTS)/itp_bank,$(call signoff_run,musette_itp)))
 $(eval $(call verdict,itp_bank_b,$(BANK_B_VIEWS)/itp_bank.lef,$(call signoff_run,itp_bank_b)))
 $(eval $(call verdict,musette_itp_b,$(TOP_B)/views/musette_itp.lef $(VERDICTS)/itp_bank_b,$(call signoff_run,musette_itp_b)))
+$(eval $(call verdict,itp_bank_900,$(GRADE_BANK)/built,$(call signoff_run,itp_bank_900)))
+$(eval $(call verdict,musette_itp_900,$(GRADE_TOP)/built $(VERDICTS)/itp_bank_900,$(call signoff_run,musette_itp_900)))
 $(eval $(call verdict,own-checks,$(TOP_HANDOFF)/musette_itp.lef,$(MAKE) --no-print-directory -k own-checks))
 $(eval $(call verdict,own-checks-b,$(TOP_B)/views/musette_itp.lef,$(MAKE) --no-print-directory own-checks-b))
-$(eval $(call verdict,handoff,$(addprefix $(VERDICTS)/,itp_bank musette_itp itp_bank_b musette_itp_b),\
+$(eval $(call verdict,own-checks-900,$(GRADE_TOP)/built $(TOP_HANDOFF)/musette_itp.lef,$(MAKE) --no-print-directory own-checks-900))
+$(eval $(call verdict,handoff,$(addprefix $(VERDICTS)/,itp_bank musette_itp itp_bank_b musette_itp_b itp_bank_900 musette_itp_900),\
   $(MAKE) --no-print-directory handoff))
 
 signoff: $(addprefix $(VERDICTS)/,$(SIGNOFF_VERDICTS))

@@ -13,10 +13,15 @@ if {$sdc_mode ni {func shift flow}} {
 }
 
 # Clock
+# A speed grade's constraints set clk_period and spine_top_budget before
+# these are read.
+if {![info exists clk_period]} {
+  set clk_period 1176
+}
 if {$sdc_mode eq "shift"} {
   set clock_period 10000
 } else {
-  set clock_period 1176
+  set clock_period $clk_period
 }
 create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
@@ -79,9 +84,12 @@ set_load 2 [all_outputs]
 # and cancellation gate. The scan ports run along the same spine to the top's
 # south-edge ports and take the same split.
 source /opt/signoff/sdc.tcl
+if {![info exists spine_top_budget]} {
+  set spine_top_budget 700
+}
 set outside [at_mean_arrival clk]
 set spine_inputs [all_inputs -no_clocks]
-set_input_delay {*}$outside -max 700 $spine_inputs
+set_input_delay {*}$outside -max $spine_top_budget $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
-set_output_delay {*}$outside -max 700 [all_outputs]
+set_output_delay {*}$outside -max $spine_top_budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -13,11 +13,15 @@ if {$sdc_mode ni {func shift flow}} {
 }
 
 # Clocks
+# A speed grade's constraints set clk_period before these are read.
+if {![info exists clk_period]} {
+  set clk_period 1176
+}
 if {$sdc_mode eq "shift"} {
   create_clock -name clk -period 10000 [get_ports clk]
   create_clock -name axi_clk -period 10000 [get_ports axi_clk]
 } else {
-  create_clock -name clk -period 1176 [get_ports clk]
+  create_clock -name clk -period $clk_period [get_ports clk]
   create_generated_clock -name axi_clk -divide_by 2 -source [get_ports clk] [get_ports axi_clk]
 }
 set_clock_uncertainty -setup 35 [all_clocks]
@@ -126,5 +130,5 @@ set_output_delay {*}$axi_outside -min 0 $axi_outputs
 # no hold relation to check.
 set_input_delay {*}$outside 0 [get_ports rst_n]
 set_input_delay {*}$axi_outside 0 [get_ports axi_rst_n]
-set_max_delay -ignore_clock_latency 1176 -from [get_ports {rst_n axi_rst_n}]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -1,5 +1,6 @@
 """Floorplan and scan targets of both levels, held to their placed databases."""
 import argparse
+import collections
 import fnmatch
 import os
 import sys
@@ -8,7 +9,7 @@ import traceback
 import odb
 
 KEEPOUT_UM = 20.0
-LOADED = []
+LOADED = {}
 LOWEST_OPEN_LEVEL = 6
 
 # Port edges of the top
@@ -63,13 +64,15 @@ def pending_rows(path):
 
 
 def load(path):
+    if path in LOADED:
+        return LOADED[path].getChip().getBlock()
     if not os.path.isfile(path):
         raise FileNotFoundError(path)
     db = odb.dbDatabase.create()
     odb.read_db(db, path)
     if db.getChip() is None:
         raise RuntimeError(f"{path} holds no design")
-    LOADED.append(db)
+    LOADED[path] = db
     return db.getChip().getBlock()
 
 
@@ -461,6 +464,87 @@ def check_top(report, path, chains, async_ports):
     check_chains(report, "top", block, own_ports, chains, 1000, async_ports)
 
 
+def box_um(block, box):
+    return tuple(round(um(block, value), 4) for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+
+
+def text(value):
+    if value is None:
+        return "none"
+    if isinstance(value, tuple):
+        return "(" + " ".join(text(part) for part in value) + ")"
+    if isinstance(value, float):
+        return f"{value:.4f}".rstrip("0").rstrip(".")
+    return str(value)
+
+
+def floorplan_objects(block):
+    """Floorplan objects of a level by kind, keyed so that object order does not matter."""
+    objects = {"outline": {"die": box_um(block, block.getDieArea()), "core": box_um(block, block.getCoreArea())}}
+
+    pins = {}
+    for bterm in block.getBTerms():
+        pins[bterm.getName()] = tuple(sorted((box.getTechLayer().getName(),) + box_um(block, box)
+                                             for bpin in bterm.getBPins() for box in bpin.getBoxes()))
+    objects["pins"] = pins
+
+    macros = {}
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            x, y = inst.getLocation()
+            macros[inst.getName()] = (inst.getMaster().getName(), round(um(block, x), 4), round(um(block, y), 4),
+                                      inst.getOrient(), inst.getPlacementStatus())
+    objects["macros"] = macros
+
+    blockages = collections.Counter()
+    for blockage in block.getBlockages():
+        blockages[("placement",) + box_um(block, blockage.getBBox())
+                  + ("soft" if blockage.isSoft() else "hard", blockage.getMaxDensity())] += 1
+    for obstruction in block.getObstructions():
+        shape = obstruction.getBBox()
+        blockages[("routing", shape.getTechLayer().getName()) + box_um(block, shape)] += 1
+    objects["blockages"] = blockages
+
+    objects["rows"] = collections.Counter((row.getSite().getName(), row.getOrient()) + box_um(block, row.getBBox())
+                                          for row in block.getRows())
+    objects["grid"] = collections.Counter((net.getName(), "via" if sbox.isVia() else "wire", level) + box_um(block, sbox)
+                                          for net, level, sbox in swire_shapes(block)
+                                          if net.getSigType() in ("POWER", "GROUND"))
+    return objects
+
+
+def compare(report, name, noun, here, there, extra=""):
+    """Objects against the reference's; an empty level fails too."""
+    counted = isinstance(here, collections.Counter)
+    absent = 0 if counted else None
+    first = next((key for key in sorted(set(here) | set(there))
+                  if here.get(key, absent) != there.get(key, absent)), None)
+    size = (lambda objects: sum(objects.values())) if counted else len
+    detail = f"{size(here)} {noun} compared with the reference's {size(there)}{extra}"
+    if first is None:
+        detail += ", no difference"
+    else:
+        detail += (f", first difference {text(first)}: {text(here.get(first, absent))} here,"
+                   f" {text(there.get(first, absent))} in the reference")
+    report.item(name, first is None and size(here) > 0, detail)
+
+
+def check_same(report, level, path, reference_path):
+    here = floorplan_objects(load(path))
+    there = floorplan_objects(load(reference_path))
+    rows = here["rows"]
+    extent = None
+    if rows:
+        extent = (min(row[2] for row in rows), min(row[3] for row in rows),
+                  max(row[4] for row in rows), max(row[5] for row in rows))
+    compare(report, f"{level}.same_outline", "areas", here["outline"], there["outline"])
+    compare(report, f"{level}.same_pins", "pins", here["pins"], there["pins"])
+    compare(report, f"{level}.same_macros", "macros", here["macros"], there["macros"])
+    compare(report, f"{level}.same_blockages", "blockages", here["blockages"], there["blockages"])
+    compare(report, f"{level}.same_rows", "rows", rows, there["rows"], f" within {text(extent)} um")
+    compare(report, f"{level}.same_grid", "supply shapes by layer", here["grid"], there["grid"])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--bank", required=True)
@@ -470,12 +554,19 @@ def main():
     parser.add_argument("--top-chains", required=True, help="clock:count,...")
     parser.add_argument("--top-async-ports", required=True, help="port,...")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--reference-bank")
+    parser.add_argument("--reference-top")
     args = parser.parse_args()
     top_chains = {k: int(v) for k, v in (item.split(":") for item in args.top_chains.split(","))}
 
     report = Report(pending_rows(args.pending))
-    for run in (lambda: check_bank(report, args.bank, args.bank_utilization, args.bank_chains),
-                lambda: check_top(report, args.top, top_chains, set(args.top_async_ports.split(",")))):
+    runs = [lambda: check_bank(report, args.bank, args.bank_utilization, args.bank_chains)]
+    if args.reference_bank:
+        runs.append(lambda: check_same(report, "bank", args.bank, args.reference_bank))
+    runs.append(lambda: check_top(report, args.top, top_chains, set(args.top_async_ports.split(","))))
+    if args.reference_top:
+        runs.append(lambda: check_same(report, "top", args.top, args.reference_top))
+    for run in runs:
         try:
             run()
         except Exception:

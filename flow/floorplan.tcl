@@ -41,6 +41,12 @@ set tap_share [expr {0.108 / 25.0}]
 set core_target [expr {($cell_area + $macro_area) / ($utilization - $tap_share)}]
 set core_height [expr {ceil(sqrt($core_target / 2.0) / $row_height) * $row_height}]
 set core_width [expr {ceil($core_target / $core_height / $site_width / 2.0) * 2.0 * $site_width}]
+
+# A speed grade keeps release 1.1's core, so that the chip takes either
+# grade's abstract.
+if {[info exists ::env(BANK_CORE)] && $::env(BANK_CORE) ne ""} {
+  lassign $::env(BANK_CORE) core_width core_height
+}
 set die_height [expr {$bottom_margin + $core_height + $top_margin}]
 set core_top [expr {$bottom_margin + $core_height}]
 initialize_floorplan -site asap7sc7p5t \

@@ -286,7 +286,7 @@ VERDICTS := $(BUILD)/verdicts
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_VERDICTS := itp_bank musette_itp itp_bank_b musette_itp_b itp_bank_900 musette_itp_900 own-checks \
-  own-checks-b own-checks-900 handoff
+  own-checks-b own-checks-900 handoff release-1.1
 .PHONY: signoff own-checks check-floorplan-final
 
 # Arguments: verdict, prerequisites, command.
@@ -308,6 +308,12 @@ $(eval $(call verdict,own-checks-b,$(TOP_B)/views/musette_itp.lef,$(MAKE) --no-p
 $(eval $(call verdict,own-checks-900,$(GRADE_TOP)/built $(TOP_HANDOFF)/musette_itp.lef,$(MAKE) --no-print-directory own-checks-900))
 $(eval $(call verdict,handoff,$(addprefix $(VERDICTS)/,itp_bank musette_itp itp_bank_b musette_itp_b itp_bank_900 musette_itp_900),\
   $(MAKE) --no-print-directory handoff))
+
+# Release 1.1's databases as built by run R26 from an empty build folder at
+# its release commit (A as in R19 and R25)
+RELEASE_1.1_DIGESTS := runs/release_1.1.md5
+$(eval $(call verdict,release-1.1,$(BANK_VIEWS)/itp_bank.lef $(TOP)/final.odb $(BANK_B)/final.odb $(TOP_B)/final.odb,\
+  md5sum -c $(RELEASE_1.1_DIGESTS)))
 
 signoff: $(addprefix $(VERDICTS)/,$(SIGNOFF_VERDICTS))
 	@$(MAKE) --no-print-directory verdicts

@@ -371,3 +371,12 @@ this table.
      - 0
      - 0 markers against clock nets after one cleared route on each B level
      - SIGNOFF PASS on all four under ``--release``; every own check of both revisions passes, ``frozen_wires`` with 0 of 440 and 0 of 401 clock nets changed; hand-off passes; release 1.1
+   * - R26
+     - both, A and B
+     - release 1.1's databases from an empty build folder at ``d35badc`` (1 h 16 min); record ``runs/r26_release_1_1_digests.rst``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every A database as R19's and R25's; B's digests recorded in ``runs/release_1.1.md5``

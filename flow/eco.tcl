@@ -166,6 +166,7 @@ proc extract {} {
   foreach corner $corners {
     read_spef -corner $corner $reports/eco.spef
   }
+  sdc_on_parasitics foreach corner $corners {read_spef -corner $corner $reports/eco.spef}
 }
 
 proc misses {} {
@@ -197,6 +198,7 @@ if {!$round} {
 foreach corner $corners {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+sdc_on_parasitics foreach corner $corners {read_spef -corner $corner $::env(ECO_SPEF)}
 
 # Edits
 # Fillers come out so that new cells find room, and only the nets that

@@ -28,6 +28,7 @@ foreach corner {slow fast typical} {
 foreach corner $corners {
   read_spef -corner $corner $out_dir/final_$corner.spef
 }
+sdc_on_parasitics foreach corner $corners {read_spef -corner $corner $out_dir/final_$corner.spef}
 
 # Reports on extracted parasitics
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

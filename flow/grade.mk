@@ -26,9 +26,15 @@ $(GRADE_TOP)/flow.sdc: $(GRADE_SDC) constraints/musette_itp.sdc constraints/muse
 GRADE_FLOW_VT := RVT LVT SLVT
 GRADE_BANK_CORE := 134.028 67.230
 
+# The top's global-route estimate reads the worst paths about 20 ps slower
+# than extraction (on release 1.1's fetch ready path -0.8 ps against
+# +27.9 ps), so the grade's top starts detailed routing from -20 ps.
+GRADE_TOP_ROUTE_GATE_PS := -20
+
 GRADE_VARS = BANK=$(GRADE_BANK) TOP=$(GRADE_TOP) \
   BANK_SDC=$(GRADE_BANK)/flow.sdc TOP_SDC=$(GRADE_TOP)/flow.sdc FINAL_TOP_SDC=$(GRADE_TOP)/flow.sdc \
-  CLOCK_PERIOD_PS=$(GRADE_PERIOD_PS) FLOW_VT="$(GRADE_FLOW_VT)" BANK_CORE="$(GRADE_BANK_CORE)" \
+  CLOCK_PERIOD_PS=$(GRADE_PERIOD_PS) FLOW_VT="$(GRADE_FLOW_VT)" BANK_CORE="$(GRADE_BANK_CORE)" SDC_ON_PARASITICS=1 \
+  TOP_ROUTE_GATE_PS=$(GRADE_TOP_ROUTE_GATE_PS) \
   CHECKS=$(GRADE_CHECKS) SCAN_DIR=$(GRADE_CHECKS)/scan_shift \
   SCAN_BANK_NETLIST=$(GRADE_BANK)/final.v SCAN_TOP_NETLIST=$(GRADE_TOP)/final.v \
   SCAN_BANK_CHAINS=$(GRADE_BANK)/reports/scan_chains.txt \

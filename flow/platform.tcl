@@ -59,6 +59,20 @@ proc set_flow_dont_use {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 }
 
+# Constraints again on the session's parasitics
+# Port delays count from the register nearest the mean clock arrival, chosen
+# as the SDC is read. Read before any wire is estimated, that register sat
+# 6 ps off the one chosen on the wires of the grade's top at global route,
+# so the grade's top reads its SDC again once the parasitics are in, and then
+# loads them again, since a later set_load is timed wrongly until they are.
+proc sdc_on_parasitics {args} {
+  if {![info exists ::env(SDC_ON_PARASITICS)]} {
+    return
+  }
+  read_sdc $::env(SDC_FILE)
+  uplevel 1 $args
+}
+
 # Wire parasitics
 # Clock wires are estimated on M5 (about 19 ohm/um) rather than the kit's
 # average of 51 ohm/um, which overstates the tree's insertion delay.

@@ -14,14 +14,18 @@ TOP_AXI_CHAINS := 1
 TOP_AXI_SCAN_PORT := $(shell echo $$(($(TOP_SCAN_PORT) + $(TOP_CLK_CHAINS))))
 TOP_ASYNC_PORTS := rst_n axi_rst_n
 
-TOP_ENV = $(FLOW_ENV) BLOCK_LEFS=$(BANK_ABSTRACT_LEF) BLOCK_LIBS_SLOW=$(BANK_ABSTRACT_LIB_SLOW)
+# SDC_ON_PARASITICS=1 reads the constraints again once a stage's parasitics are
+# in (flow/platform.tcl).
+SDC_ON_PARASITICS ?=
+TOP_ENV = $(FLOW_ENV)$(if $(SDC_ON_PARASITICS), SDC_ON_PARASITICS=1) BLOCK_LEFS=$(BANK_ABSTRACT_LEF) \
+  BLOCK_LIBS_SLOW=$(BANK_ABSTRACT_LIB_SLOW)
 TOP_VIEWS := $(BANK_ABSTRACT_LEF) $(BANK_ABSTRACT_LIB_SLOW)
 
 # Top stages, one database each
 # Arguments: stage name, input database or netlist, script, settings, and
 # the environment given to the script.
 define top_stage
-$(eval $(call inputs_rule,$(TOP)/$(1).inputs,$(2),$(3) $(PLATFORM_SCRIPT) $(TOP_SDC),$(FLOW_VT) $(4)))
+$(eval $(call inputs_rule,$(TOP)/$(1).inputs,$(2),$(3) $(PLATFORM_SCRIPT) $(TOP_SDC),$(FLOW_VT)$(if $(SDC_ON_PARASITICS), SDC_ON_PARASITICS) $(4)))
 $(TOP)/$(1).odb: $(TOP)/$(1).inputs | $(TOP)/reports
 	$(TOP_ENV) $(5) OUT_DB=$$@ $$(run_openroad) $(3) > $(TOP)/$(1).log 2>&1 \
 	  || { grep -E "ERROR|Error" $(TOP)/$(1).log | head -20; exit 1; }

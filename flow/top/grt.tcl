@@ -32,6 +32,7 @@ proc report_slack {label} {
 global_route -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file $reports/grt_congestion.rpt
 estimate_parasitics -global_routing
+sdc_on_parasitics estimate_parasitics -global_routing
 report_slack routed
 
 # Repair
@@ -52,6 +53,7 @@ check_placement -verbose
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $reports/grt_congestion_repaired.rpt
 estimate_parasitics -global_routing
+sdc_on_parasitics estimate_parasitics -global_routing
 report_slack repaired
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew}
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew}

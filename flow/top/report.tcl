@@ -7,6 +7,7 @@ set_flow_rc
 set corner $::env(FLOW_CORNERS)
 if {$::env(PARASITICS) eq "placement"} {
   estimate_parasitics -placement
+  sdc_on_parasitics estimate_parasitics -placement
 } elseif {$::env(PARASITICS) eq "global_routing"} {
   foreach {layer resistance capacitance} $::env(LAYER_RC) {
     set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
@@ -15,8 +16,10 @@ if {$::env(PARASITICS) eq "placement"} {
   set_global_routing_layer_adjustment M2-M7 $::env(LAYER_ADJUSTMENT)
   global_route -allow_congestion
   estimate_parasitics -global_routing
+  sdc_on_parasitics estimate_parasitics -global_routing
 } else {
   read_spef $::env(PARASITICS)
+  sdc_on_parasitics read_spef $::env(PARASITICS)
 }
 
 set block [ord::get_db_block]

@@ -16,6 +16,23 @@ itp_bank,setup_slack_ns,0.007546
 itp_bank,synth_cells,19190
 itp_bank,timed_endpoints,14306
 itp_bank,wire_length_um,153913
+itp_bank_900,bench_cycles,1932
+itp_bank_900,bench_lookup_rate_pct,100
+itp_bank_900,bench_train_rate_pct,100
+itp_bank_900,bench_window_end_ns,2031
+itp_bank_900,bench_window_start_ns,252
+itp_bank_900,cell_area_um2,3169.56
+itp_bank_900,core_area_um2,9010.7
+itp_bank_900,die_area_um2,9227.83
+itp_bank_900,excepted_endpoints,0
+itp_bank_900,exceptions,2
+itp_bank_900,hold_slack_ns,0.010325
+itp_bank_900,period_ns,1.111
+itp_bank_900,power_mw,27.3369
+itp_bank_900,setup_slack_ns,0.003108
+itp_bank_900,synth_cells,19190
+itp_bank_900,timed_endpoints,14306
+itp_bank_900,wire_length_um,149579
 itp_bank_b,bench_cycles,1932
 itp_bank_b,bench_lookup_rate_pct,100
 itp_bank_b,bench_train_rate_pct,100

@@ -281,7 +281,8 @@ four-state-bad:
 # (the levels check), so it waits for it. Revision B starts from A's final
 # databases, so with -j2 B's bank can run beside A's top. A release run that
 # moves the recorded figures writes them with SIGNOFF_FLAGS=--record.
-OWN_CHECKS := scan-shift flat-timing cell-share b-exposure-final check-floorplan-final four-state integration-top
+OWN_CHECKS := scan-shift flat-timing cell-share b-exposure-final check-floorplan-final four-state integration-top \
+  clock-slew
 VERDICTS := $(BUILD)/verdicts
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=

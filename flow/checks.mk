@@ -1,7 +1,8 @@
-# Flat timing, cell shares and the B count on the final databases of both
+# Flat timing, cell shares, clock transitions and the B count on the final databases of both
 # levels, and the top's figures for chip integration
 .PHONY: flat-timing flat-timing-bad cell-share cell-share-bad
 .PHONY: b-exposure-final b-exposure-final-bank b-exposure-final-top integration-top
+.PHONY: clock-slew clock-slew-bank clock-slew-top clock-slew-bad
 
 CHECKS := $(BUILD)/checks
 
@@ -16,6 +17,7 @@ FINAL_TOP_DB ?= $(TOP)/final.odb
 FINAL_TOP_NETLIST ?= $(TOP)/final.v
 FINAL_TOP_SPEF ?= $(TOP)/final_{corner}.spef
 FINAL_TOP_SDC ?= constraints/musette_itp.sdc
+FINAL_BANK_SDC ?= $(BANK_SDC)
 
 # Flat timing: func and shift at both corners, two sessions of two threads
 FLAT_JOBS ?= 2
@@ -98,3 +100,43 @@ b-exposure-final-top:
 b-exposure-final:
 	$(MAKE) --no-print-directory b-exposure-final-bank
 	$(MAKE) --no-print-directory b-exposure-final-top
+
+# Transition at every pin of the clock nets, judged at SS against 80 ps
+# OpenROAD's timer holds the tree's pins to the design limit only, although
+# the SDCs set 80 ps on the clock paths, and sign-off's clock check covers
+# register clock pins only.
+CLOCK_SLEW_THREADS ?= 2
+CLOCK_SLEW_REVISION ?= a
+CLOCK_SLEW = $(FLOW_ENV) $(PYTHON) flow/checks/clock_slew.py --openroad $(OPENROAD) --threads $(CLOCK_SLEW_THREADS) \
+  --revision $(CLOCK_SLEW_REVISION)
+
+clock-slew-bank:
+	$(CLOCK_SLEW) --level itp_bank --db $(FINAL_BANK_DB) --spef '$(FINAL_BANK_SPEF)' --sdc $(FINAL_BANK_SDC) \
+	  --out $(CHECKS)/clock_slew/itp_bank
+
+clock-slew-top:
+	BLOCK_LIBS_SLOW=$(FINAL_BANK_LIB_SLOW) BLOCK_LIBS_FAST=$(FINAL_BANK_LIB_FAST) \
+	$(CLOCK_SLEW) --level musette_itp --db $(FINAL_TOP_DB) --spef '$(FINAL_TOP_SPEF)' --sdc $(FINAL_TOP_SDC) \
+	  --out $(CHECKS)/clock_slew/musette_itp
+
+# Both levels, the top even when the bank fails
+clock-slew:
+	@failed=0; \
+	$(MAKE) --no-print-directory clock-slew-bank || failed=1; \
+	$(MAKE) --no-print-directory clock-slew-top || failed=1; \
+	test $$failed -eq 0
+
+# Must fail on a bank whose buffer on the longest tree net is cut down to a
+# BUFx2, and name that net and its pins
+CLOCK_SLEW_BAD := $(CHECKS)/clock_slew_bad
+clock-slew-bad:
+	@mkdir -p $(CLOCK_SLEW_BAD)
+	$(OPENROAD) -python -exit tests/cases/checks/clock_slew_bad.py --in-db $(FINAL_BANK_DB) \
+	  --out-db $(CLOCK_SLEW_BAD)/itp_bank.odb --net $(CLOCK_SLEW_BAD)/net.txt > $(CLOCK_SLEW_BAD)/make.log 2>&1 \
+	  || { tail -5 $(CLOCK_SLEW_BAD)/make.log; exit 1; }
+	! $(CLOCK_SLEW) --level itp_bank --db $(CLOCK_SLEW_BAD)/itp_bank.odb --spef '$(FINAL_BANK_SPEF)' \
+	  --sdc $(FINAL_BANK_SDC) --corners slow --out $(CLOCK_SLEW_BAD) > $(CLOCK_SLEW_BAD)/check.log 2>&1
+	net=$$(cat $(CLOCK_SLEW_BAD)/net.txt); \
+	grep "^FAIL clock_slew.itp_bank_$(CLOCK_SLEW_REVISION).slow " $(CLOCK_SLEW_BAD)/summary.txt | grep -F " on $$net, " && \
+	grep -F "INFO clock_slew.itp_bank_$(CLOCK_SLEW_REVISION).slow.net $$net " $(CLOCK_SLEW_BAD)/summary.txt
+	@echo "clock-slew-bad: the slowed clock net was found"

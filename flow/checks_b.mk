@@ -1,6 +1,7 @@
 # Own checks of revision B, on the B databases and netlists of both levels
 .PHONY: own-checks-b b-settings b-settings-bad scan-shift-b flat-timing-b cell-share-b check-floorplan-b
 .PHONY: eco-count-b eco-count-bad frozen-wires-b frozen-wires-bad integration-top-b
+.PHONY: clock-slew-b
 
 # Revision B's builds and constraints
 # Each B SDC is read after its level's A SDC, as in the B configurations.
@@ -16,7 +17,7 @@ B_THREADS ?= 2
 CHECKS_B := $(BUILD)/checks_b
 
 OWN_CHECKS_B := b-settings scan-shift-b flat-timing-b cell-share-b eco-count-b frozen-wires-b check-floorplan-b \
-  integration-top-b
+  integration-top-b clock-slew-b
 
 # Every check runs, one after the other within the thread count, and the
 # target fails when any did
@@ -79,6 +80,14 @@ integration-top-b:
 
 cell-share-b:
 	$(MAKE) --no-print-directory cell-share CHECKS=$(CHECKS_B) FINAL_BANK_DB=$(B_BANK)/final.odb FINAL_TOP_DB=$(B_TOP)/final.odb
+
+# Clock pin transitions of both B levels, the B top with the B bank's views
+clock-slew-b:
+	$(MAKE) --no-print-directory clock-slew CHECKS=$(CHECKS_B) CLOCK_SLEW_THREADS=$(B_THREADS) CLOCK_SLEW_REVISION=b \
+	  FINAL_BANK_DB=$(B_BANK)/final.odb FINAL_TOP_DB=$(B_TOP)/final.odb \
+	  FINAL_BANK_SPEF='$(B_BANK)/final_{corner}.spef' FINAL_TOP_SPEF='$(B_TOP)/final_{corner}.spef' \
+	  FINAL_BANK_SDC="$(B_BANK_SDCS)" FINAL_TOP_SDC="$(B_TOP_SDCS)" \
+	  FINAL_BANK_LIB_SLOW=$(B_BANK)/views/itp_bank_slow.lib FINAL_BANK_LIB_FAST=$(B_BANK)/views/itp_bank_fast.lib
 
 check-floorplan-b:
 	$(MAKE) --no-print-directory check-floorplan CHECK_BANK_DB=$(B_BANK)/final.odb CHECK_TOP_DB=$(B_TOP)/final.odb

@@ -180,7 +180,7 @@ proc misses {} {
 
 if {!$round} {
   extract
-  if {![misses]} {
+  if {![misses] && ![info exists ::env(LATE_CLOCK_REGISTERS)]} {
     # file copy keeps the input's date, which would leave the copy older
     # than its stamp and the stage out of date for make.
     if {!$edited} {
@@ -228,6 +228,36 @@ set pins_before [net_pins]
 set masters_before {}
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Late clock for named registers
+# A register whose input path no repair closes, while its own fan-out has
+# slack to spare, gets a buffer of its own at its clock pin. Each name is a
+# pattern that must match exactly one instance. The buffer is legalized and
+# both clock nets are routed again below, with the other new cells.
+if {[info exists ::env(LATE_CLOCK_REGISTERS)]} {
+  set late_cell [[ord::get_db] findMaster $::env(LATE_CLOCK_CELL)]
+  set index 0
+  foreach pattern $::env(LATE_CLOCK_REGISTERS) {
+    set matched [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] $pattern]
+    if {[llength $matched] != 1} {
+      error "eco: late clock pattern $pattern matches [llength $matched] instances"
+    }
+    set register [$block findInst [lindex $matched 0]]
+    set clock_pin [$register findITerm CLK]
+    set clock_net [$clock_pin getNet]
+    set late_net [odb::dbNet_create $block late_clock_$index]
+    $late_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $late_cell late_clock_buffer_$index]
+    [$buffer findITerm A] connect $clock_net
+    $clock_pin disconnect
+    $clock_pin connect $late_net
+    [$buffer findITerm Y] connect $late_net
+    $buffer setLocation {*}[$register getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "eco: [$register getName] clocked through [$buffer getName]"
+    incr index
+  }
 }
 
 # Slew and capacitance

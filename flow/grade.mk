@@ -31,10 +31,23 @@ GRADE_BANK_CORE := 134.028 67.230
 # +27.9 ps), so the grade's top starts detailed routing from -20 ps.
 GRADE_TOP_ROUTE_GATE_PS := -20
 
+# A buffer of its own for each column's pair of bank clock buffers brings
+# the bank feeds under 80 ps, but in R28 the ECO's router could not route
+# the database that it gave (DRT-1231), so the grade keeps release 1.1's
+# bank trunk for now (GRADE_BANK_COLUMN_BUFFERS=1 builds the other).
+GRADE_BANK_COLUMN_BUFFERS :=
+
+# The fetch ready register takes its input path from the west edge and the
+# training and repair terms at the middle of the south edge, and stays 3.4 ps
+# short after every repair (R27), while its own paths have +158 ps. Its
+# clock gets one BUFx2, about 23 ps at SS.
+GRADE_LATE_CLOCK_REGISTERS := fe_req_ready?_SDFF_PN0_
+
 GRADE_VARS = BANK=$(GRADE_BANK) TOP=$(GRADE_TOP) \
   BANK_SDC=$(GRADE_BANK)/flow.sdc TOP_SDC=$(GRADE_TOP)/flow.sdc FINAL_TOP_SDC=$(GRADE_TOP)/flow.sdc \
   CLOCK_PERIOD_PS=$(GRADE_PERIOD_PS) FLOW_VT="$(GRADE_FLOW_VT)" BANK_CORE="$(GRADE_BANK_CORE)" SDC_ON_PARASITICS=1 \
-  TOP_ROUTE_GATE_PS=$(GRADE_TOP_ROUTE_GATE_PS) \
+  TOP_ROUTE_GATE_PS=$(GRADE_TOP_ROUTE_GATE_PS) TOP_LATE_CLOCK_REGISTERS='$(GRADE_LATE_CLOCK_REGISTERS)' \
+  TOP_BANK_COLUMN_BUFFERS=$(GRADE_BANK_COLUMN_BUFFERS) CLOCK_SLEW_REVISION=900 \
   CHECKS=$(GRADE_CHECKS) SCAN_DIR=$(GRADE_CHECKS)/scan_shift \
   SCAN_BANK_NETLIST=$(GRADE_BANK)/final.v SCAN_TOP_NETLIST=$(GRADE_TOP)/final.v \
   SCAN_BANK_CHAINS=$(GRADE_BANK)/reports/scan_chains.txt \
@@ -77,7 +90,7 @@ $(GRADE_TOP)/built: $(GRADE_BANK)/built FORCE
 	@touch $@
 
 # Own checks of the grade, one after the other within the thread count
-OWN_CHECKS_900 := scan-shift flat-timing cell-share four-state integration-top
+OWN_CHECKS_900 := scan-shift flat-timing cell-share four-state integration-top clock-slew
 .PHONY: own-checks-900
 own-checks-900:
 	@failed=""; \

@@ -111,10 +111,11 @@ TOP_HOLD_MARGIN := 10
 TOP_SKEW_THRESHOLD := 20
 TOP_CORNER_ENV = FLOW_CORNERS="slow fast" BLOCK_LIBS_SLOW=$(TOP_BANK_LIB_SLOW) BLOCK_LIBS_FAST=$(TOP_BANK_LIB_FAST)
 
-$(eval $(call top_stage,cts,$(TOP)/placed.odb $(TOP_BANK_VIEWS) flow/top/flow_sdc.tcl,flow/top/cts.tcl,\
-  SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) SKEW_THRESHOLD=$(TOP_SKEW_THRESHOLD),\
-  IN_DB=$(TOP)/placed.odb SDC_FILE=$(TOP_SDC) $(TOP_CORNER_ENV) \
-  SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) SKEW_THRESHOLD=$(TOP_SKEW_THRESHOLD)))
+TOP_BANK_COLUMN_BUFFERS ?=
+TOP_CTS_SETTINGS = SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) SKEW_THRESHOLD=$(TOP_SKEW_THRESHOLD)$(if \
+  $(TOP_BANK_COLUMN_BUFFERS), BANK_COLUMN_BUFFERS=1)
+$(eval $(call top_stage,cts,$(TOP)/placed.odb $(TOP_BANK_VIEWS) flow/top/flow_sdc.tcl,flow/top/cts.tcl,$(TOP_CTS_SETTINGS),\
+  IN_DB=$(TOP)/placed.odb SDC_FILE=$(TOP_SDC) $(TOP_CORNER_ENV) $(TOP_CTS_SETTINGS)))
 
 # Global route on M2 to M7 with the platform's layer adjustment, and repair
 # with no wire over 80 um. Its estimate takes each layer's resistance
@@ -160,8 +161,12 @@ $(TOP)/reports/grt_gate.txt: $(TOP)/grt.odb
 TOP_BACK_ENV = $(TOP_CORNER_ENV) SDC_FILE=$(TOP_SDC) REPORT_DIR=$(TOP)/reports TOP_ROUTING_LAYER=M7
 $(eval $(call top_stage,routed,$(TOP)/grt.odb $(TOP)/reports/grt_gate.txt $(TOP_BANK_VIEWS),flow/detail_route.tcl,,\
   IN_DB=$(TOP)/grt.odb $(TOP_BACK_ENV)))
-$(eval $(call top_stage,eco,$(TOP)/routed.odb $(TOP_BANK_VIEWS),flow/eco.tcl,SLEW_MARGIN=$(TOP_SLEW_MARGIN),\
-  IN_DB=$(TOP)/routed.odb $(TOP_BACK_ENV) SLEW_MARGIN=$(TOP_SLEW_MARGIN)))
+# Registers whose clock pin the ECO gives a buffer of its own, and its cell
+TOP_LATE_CLOCK_REGISTERS ?=
+TOP_LATE_CLOCK_CELL ?= BUFx2_ASAP7_75t_R
+TOP_LATE_CLOCK = $(if $(TOP_LATE_CLOCK_REGISTERS),LATE_CLOCK_REGISTERS=$(TOP_LATE_CLOCK_REGISTERS) LATE_CLOCK_CELL=$(TOP_LATE_CLOCK_CELL))
+$(eval $(call top_stage,eco,$(TOP)/routed.odb $(TOP_BANK_VIEWS),flow/eco.tcl,SLEW_MARGIN=$(TOP_SLEW_MARGIN) $(TOP_LATE_CLOCK),\
+  IN_DB=$(TOP)/routed.odb $(TOP_BACK_ENV) SLEW_MARGIN=$(TOP_SLEW_MARGIN) $(TOP_LATE_CLOCK)))
 $(eval $(call top_stage,final,$(TOP)/eco.odb $(TOP_BANK_VIEWS),flow/final.tcl,,\
   IN_DB=$(TOP)/eco.odb $(TOP_BACK_ENV) OUT_DIR=$(TOP)))
 

@@ -380,3 +380,22 @@ this table.
      - 
      - 
      - every A database as R19's and R25's; B's digests recorded in ``runs/release_1.1.md5``
+   * - R27
+     - both, 900 MHz grade
+     - first implementation at 1,111 ps with B's rules and SLVT in repair; bank signed off; record ``runs/r27_grade_first.rst``
+     - bank +3.1; top -3.4 (``fe_req_ready``)
+     - top -3.4
+     - bank +10.3, top +1.8 (FF, 10 ps uncertainty)
+     - 0
+     - 0 after the ECO
+     - bank SIGNOFF PASS with ``--record`` (27.3 mW, drop 0.354%); top's bank clock feeds 88.1 ps against 80 ps
+   * - R28
+     - ``musette_itp``, 900 MHz grade
+     - clock tree with a buffer for each bank column; ECO stopped by the router (DRT-1231); record ``runs/r28_grade_column_buffers.rst``
+     - -14.3 at global route
+     - 
+     - +29.2 at global route
+     - 0
+     - 2 markers left by routing
+     - no final database
+

@@ -1,12 +1,12 @@
 include = ["signoff/musette_itp_900.limits.toml", "signoff/musette_itp.bumps.toml"]
 design = "build/musette_itp_900/design.json"
 
+# axi_clk is clk divided by 2 outside the block, in phase with it
+related_clocks = [["clk", "axi_clk"]]
+
 # The grade's routed bank views
 [vars]
 bank_views = "build/itp_bank_900/views"
-
-# axi_clk is clk divided by 2 outside the block, in phase with it
-related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/musette_itp_900/synth.v"

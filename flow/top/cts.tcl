@@ -150,14 +150,22 @@ array set register_branch [build_trunk $register_trunk register_pins clk_registe
 
 # Bank pins
 # Each bank pin has a buffer of its own just inside the spine, because the
-# early abstract gives the pin 107 fF.
+# early abstract gives the pin 107 fF. With BANK_COLUMN_BUFFERS set, each
+# column's pair hangs off a buffer of its own at the column: the grade's
+# shared branch drove four bank buffers over 200 um of wire, whose far inputs
+# reached 88 ps of transition against the 80 ps clock limit (run R27).
+set column_buffers [expr {[info exists ::env(BANK_COLUMN_BUFFERS)] && $::env(BANK_COLUMN_BUFFERS)}]
 foreach k {0 1 2 3} {
   set bank_buffer($k) {}
+  set feed $bank_branch($k)
+  if {$column_buffers} {
+    set feed [buffer_loads $feed $bank_pins($k) $trunk_cell $column_x($k) $spine_y clk_bank_column_$k]
+  }
   foreach pin $bank_pins($k) {
     set box [[sta::sta_to_db_pin $pin] getBBox]
     set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     set y [expr {min(max($y, [microns $spine_lo] + 1.0), [microns $spine_hi] - 1.0)}]
-    lappend bank_buffer($k) [driver_of [buffer_loads $bank_branch($k) [list $pin] $bank_cell \
+    lappend bank_buffer($k) [driver_of [buffer_loads $feed [list $pin] $bank_cell \
       $column_x($k) $y clk_bank_[get_full_name [$pin instance]]]]
   }
 }

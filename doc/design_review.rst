@@ -347,3 +347,137 @@ has its own scenario in run ``scenarios``.
        valid bit, and the same word where it is set), and give the tagged
        index the same set, tag and chain. ``make mutant-proofs-bad`` holds
        bit 3 at 0 instead and must end in a counterexample.
+
+900 MHz grade
+-------------
+
+The grade's section of the plan was reviewed in the same way, with its
+stage budgets worked through at 1,111 ps on release 1.1's measured paths
+(run R26). Rows 31 to 36 were raised with the grade itself and rows 37 to 43
+by the review. Figures in the last column name their run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 31
+     - ``fe_req_valid`` to ``fe_req_ready`` has +34.0 ps at 1,176 ps (R26)
+       and -31.0 ps at 1,111 ps. The register sits where the fetch inputs
+       from the west edge meet the training and repair IDs from the middle
+       of the south edge, so moving the ready logic west puts the same wire
+       on ``tr_id`` (-39.3 ps) and ``rp_valid`` (-25.4 ps). With every cell
+       of the path in SLVT, R27's routed top still missed by 3.4 ps.
+     - Serious
+     - The register's clock pin gets a ``BUFx2`` of its own in the top's ECO
+       (``GRADE_LATE_CLOCK_REGISTERS``), about 23 ps at SS, within the plan's
+       50 ps of the mean. Its own paths had +158 ps (R27).
+     - R29: +16.8 ps at SS on the extracted top, with the register's clock
+       after the buffer; ``fe_req_ready`` to its port +132.0 ps.
+   * - 32
+     - ``rp_id[2]`` to ``repair_at_retired`` has +11.6 ps (R19, R26) and
+       -53.4 ps at 1,111 ps; R26 placed the register 188 um east of its pins.
+     - Serious
+     - SLVT in repair on the compare and its repeaters (94 ps in R26's
+       what-if); no register is moved.
+     - R29: +46.8 ps at SS on the extracted top.
+   * - 33
+     - The flat spine path, top broadcast register to
+       ``u_bank1/b4_repair_keeps_next``, has +3.9 ps (A) and +0.9 ps (B) at
+       1,176 ps and -61.1 and -64.1 ps at 1,111 ps. No split of the budget
+       helps, since it is the sum of both levels.
+     - Serious
+     - SLVT and sizing in repair on the spine's repeaters and on the bank's
+       input logic, judged flat. The split stays 660 and 416 ps.
+     - Own flat check on R29's top and R27's bank: setup +5.7 ps at SS,
+       worst inside the banks at ``b5_record[29]``, so no spine path is
+       among the worst; hold +7.2 ps at FF; skew 78.3 ps (``func``).
+   * - 34
+     - The ``clk`` to ``axi_clk`` read-data crossing (``repair_id[3]`` to
+       ``s_axi_rdata[5]``, +34.6 ps in R21) runs on one ``clk`` period and
+       no row of the pipeline table covers it: -30.4 ps at 1,111 ps.
+     - Serious
+     - Closed as a timed path by SLVT in repair, with no multicycle
+       exception.
+     - R29: +34.6 ps at SS (``repair_id[1]`` to ``s_axi_rdata[9]``).
+   * - 35
+     - Release 1.1's byte-for-byte comparison held revision A's digests only,
+       so a change of a shared script for the grade could move B unseen.
+     - Major
+     - B's digests were recorded from a build of release 1.1 before any shared
+       script changed, and ``make signoff`` checks all seven with
+       ``md5sum -c`` (verdict ``release-1.1``).
+     - R26: A's five as R19 and R25, B ``2529302f...`` and ``a9e95ffa...``
+       as a ``make release`` of ``d35badc`` gave elsewhere.
+   * - 36
+     - The release make grows by two top chains, and two top routes beside a
+       third session would pass 47 GB.
+     - Major
+     - ``make release`` keeps two jobs of eight threads. The grade's top
+       route peaked at 12.0 GB (R27) against A's 17.3 GB (R26).
+     - The release make of release 1.2, not yet run.
+   * - 37
+     - Nothing holds the clock tree to the specification's 80 ps. The SDCs
+       set it on the clock paths, but the timer holds tree pins to the design
+       limit, and sign-off judges register clock pins only. Release 1.1's top
+       reads 93.7 ps (A) and 93.5 ps (B) at SS at the bank clock feeds (R26),
+       and R27's grade top 88.1 ps.
+     - Serious
+     - An own check, ``make clock-slew``, judges every clock-net pin at SS
+       and fails on a bank with one tree buffer cut to a ``BUFx2``. The
+       grade's top gives each column's pair of bank buffers a buffer of its
+       own. Release 1.1's tops stay as released, open in
+       ``signoff/pending``.
+     - ``make clock-slew`` on R26 (93.7 and 93.5 ps, open). R28's tree with
+       column buffers read 66.6 ps at worst, but its ECO stopped in the
+       router (DRT-1231), so R29 keeps release 1.1's trunk, whose feeds read
+       88.1 ps at SS, open in ``signoff/pending``.
+   * - 38
+     - The plan gave the bank's ``rp_id`` and ``id_newest`` a minimum input
+       delay. The configuration's ``input_ns`` allows at most 0 ps, so
+       sign-off's SDC check would fail, and R26's 59.6 ps at FF shrinks to
+       about 48 ps once the broadcast registers launch earlier.
+     - Minor
+     - Dropped. Every bank input keeps ``-min 0``, and the hold buffers at
+       the bank pins stay.
+     - R27's bank, SIGNOFF PASS with ``-min 0`` (setup +3.1 ps, hold
+       +10.3 ps).
+   * - 39
+     - A late clock on ``train_valid`` after a move to the channel mouth
+       would take its FF hold to about -14 ps for no setup gain.
+     - Minor
+     - Only ``fe_req_ready`` is clocked late.
+     - R29: hold +1.1 ps at FF on the whole top, with ``train_valid`` and
+       ``repair_at_retired`` at the mean.
+   * - 40
+     - Fan-out and input margins in the plan were quoted at 1,176 ps.
+     - Minor
+     - The plan gives them at 1,111 ps.
+     - Plan, 900 MHz grade.
+   * - 41
+     - ``scan_in[37]`` to ``u_bank6/scan_in[1]`` (-22.9 ps at 1,111 ps) had
+       no fix; a late port register cannot help, since the capture flop is
+       in the bank.
+     - Minor
+     - SLVT and sizing in repair on its repeaters.
+     - R29: +25.4 ps at SS from ``scan_in[45]`` to ``u_bank7/scan_in[3]``,
+       the worst path into any bank pin.
+   * - 42
+     - ``related_clocks`` in the top's configuration sits under ``[vars]``
+       and declares nothing.
+     - Minor
+     - Moved to the top level in ``signoff/musette_itp_900.toml``. Release
+       1.1's configurations keep it where it was, since ``axi_clk`` is a
+       generated clock of ``clk`` in ``func`` and the line has no effect
+       there.
+     - Sign-off of ``musette_itp_900``.
+   * - 43
+     - The plan gave the IR budgets in mV at 0.7 V, while sign-off analyses
+       at SS (0.63 V).
+     - Minor
+     - 3.15 mV in a bank and 9.45 mV at the top.
+     - Plan, Power grid and IR drop.

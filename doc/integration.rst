@@ -237,7 +237,10 @@ R19, on the revision A bank inside the revision A top, with the banks'
 registers included. The SRAM clock pins lie 8.7 to 42.9 ps after the ``clk``
 mean at SS. The 80 ps slew
 limit of the clock nets applies from the clock ports on, and sign-off drove
-them, like every input, with ``BUFx2_ASAP7_75t_R``. The ports load the chip's
+them, like every input, with ``BUFx2_ASAP7_75t_R``. Inside release 1.1's top
+the inputs of the bank clock buffers miss it, at up to 93.7 ps (project's
+clock-net check, R26), since one branch buffer drives four of them over
+about 200 um of wire. The ports load the chip's
 clock nets with 2.30 fF (``clk``) and 2.54 fF (``axi_clk``) in R13's SS view.
 
 ``axi_clk`` is divided from ``clk`` outside the block. The SDC declares it as
@@ -539,8 +542,9 @@ judges B with configurations of its own against the A databases.
      - 160 ps
      - 120 ps
    * - Max transition, clock nets
-     - 80 ps
-     - 80 ps
+     - 80 ps required; the top's bank clock feeds read 93.7 ps at SS (R26),
+       open
+     - 80 ps required; 93.5 ps at the same feeds (R26), open
    * - Setup uncertainty, setup WNS
      - 35 ps, at least 0 in every mode
      - the same
@@ -570,6 +574,65 @@ views carry them. The flow now holds A's clock wires through the ECO and
 clears the markers that the new signal wires leave against them; run R24
 built B so on both levels and moved none of the 440 and 401 clock wires,
 and the release make of R25 ran that flow from an empty build folder.
+
+The 900 MHz grade
+-----------------
+
+The grade is a second implementation of release 1.1's RTL at 1,111 ps,
+closed at revision B's rules. Its outline, pins, macro places, keep-out and
+power grid are release 1.1's, which the project's floorplan check compares
+item by item, so the chip floorplan takes either grade's abstract. Its cells,
+Vt, placement, clock tree and routing are its own, so its netlist,
+parasitics, Liberty views and SDCs replace release 1.1's as a set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Release 1.1 (850 MHz)
+     - 900 MHz grade
+   * - ``clk``, ``axi_clk``
+     - 1.176 ns, 2.352 ns
+     - 1.111 ns, 2.222 ns (``clk`` divided by 2, in phase)
+   * - Hold uncertainty, transition limits
+     - A: 5 ps, 160 ps; B: 10 ps, 120 ps; 80 ps on clock nets
+     - 10 ps, 120 ps; 80 ps on clock nets
+   * - Port budgets outside the block
+     - as in Port budgets
+     - the same picoseconds, so the AXI ports leave 1,007 ps inside the
+       block instead of 1,137 ps
+   * - Bank spine split, top and bank
+     - 700 and 441 ps
+     - 660 and 416 ps
+   * - Vt
+     - RVT and LVT
+     - RVT, LVT and SLVT, which repair chooses on the critical cones
+   * - Bank
+     - setup +7.5 ps, hold +10.0 ps (A, R19)
+     - setup +3.1 ps, hold +10.3 ps, 27.3 mW on the workload at SS, drop
+       0.354% (R27, SIGNOFF PASS)
+   * - Top
+     - setup +10.3 ps, hold +3.5 ps (A, R19)
+     - setup +3.8 ps, hold +1.1 ps at FF; flat setup +5.7 ps, hold +7.2 ps,
+       skew 78.3 ps (R29)
+   * - Port registers
+     - within 50 ps of their level's mean
+     - the same, with ``fe_req_ready`` clocked by a buffer of its own,
+       -9.4 to +34.7 ps of the mean at SS and -7.9 to +20.5 ps at FF (R29)
+
+For the chip, the grade's Liberty views carry its own clock-to-output and
+setup figures at the new period, and its SDCs are the grade's file read
+ahead of each level's and revision B's (``constraints/grade_900.sdc``). The
+fetch ready register is clocked later than the other port registers, so
+``fe_req_ready`` leaves the block later by that buffer. The static drop and
+the power on the workload rise with the clock and the SLVT leakage.
+The bank's drop reads 0.354% and the top's 0.85% (VDD) and 0.87% (VSS) at
+SS, 1.22% summed (R27, R29). Hold at the inputs follows the same rule as release 1.1's: the
+hold side of every budget is 0 ps at the mean clock arrival, now with 10 ps
+of uncertainty. The worst input hold at FF is +1.1 ps (``tr_target[10]``), and the
+``clk`` to ``axi_clk`` crossing has +34.6 ps of setup at SS and +42.8 ps of
+hold at FF (R29).
 
 Views
 -----

@@ -411,7 +411,7 @@ Power grid and IR drop
 The bank has M1 and M2 rails and M5 and M6 straps, with its supply pins on
 M6. The top joins them from M8 and M9 through M7. The static drop limit of 2%
 per rail is shared, 0.5% inside a bank and 1.5% at the top, because the two
-drops add. At the typical corner (0.7 V) that is 3.5 mV in a bank and 10.5 mV
+drops add. At SS (0.63 V) that is 3.15 mV in a bank and 9.45 mV
 at the top. The top is fed from a bump array modelled as sources on M9, and
 IR analysis takes 1.5 mW per SRAM.
 
@@ -432,6 +432,235 @@ databases with at most 3% of each level's instances added, resized or moved.
 From the first placed pass on, the flow counts the instances that B would
 touch (hold endpoints within 5 ps of failing, nets between 120 and 160 ps of
 transition) and the A flow's margins keep that count under 2% of each level.
+
+900 MHz grade
+-------------
+
+The 900 MHz grade builds the same RTL, SRAMs, outlines, pins, macro places and
+power grid as release 1.1 into an implementation of its own, with its own
+cells, Vt, placement, clock tree and routing. ``clk`` runs at 1,111 ps,
+``axi_clk`` at 2,222 ps (divided by 2, in phase) and scan shift at 10 ns. The
+grade closes directly at revision B's rules (10 ps of hold uncertainty, 120 ps
+on signal nets, 80 ps on clock nets) with 35 ps of setup uncertainty, so
+1,076 ps remain of each cycle, about 1,025 ps of nominal delay under the 5%
+late derate. Every other target is release 1.1's.
+
+The budgets below are measured on release 1.1 as run R26 rebuilt it from an
+empty build folder (its A databases match R19's and R25's byte for byte). We
+timed the final databases at the slow corner with extracted parasitics in mode
+``func``, the bank against its own constraints, the top with the bank's timing
+views, and both levels flat with the project's flat check. Register paths and
+``clk`` port paths lose the whole 65 ps, because the port budgets stay in
+picoseconds. The AXI ports keep 1,180 ps in and out of a 2,222 ps cycle, so
+the block keeps 1,007 ps for them instead of 1,137 ps and they lose 130 ps.
+
+Stage budgets at 1,111 ps
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each row gives a stage's worst path in R26, its slack in ps at both periods,
+the Vt of its cells (release 1.1 uses no SLVT) and the slack that the path
+gains when all its cells are swapped to SLVT in a timing session, wires
+unchanged. Bank port paths are counted at the grade's split below, so they
+lose 25 ps.
+
+=====  ===============================================  ========  ========  =======  =========
+Cycle  Worst path (R26)                                 1,176 ps  1,111 ps  RVT/LVT  SLVT gain
+=====  ===============================================  ========  ========  =======  =========
+0      ``repair_id[0]`` to ``path[5]``, restore         +10.3     -54.7     15/3     +215.7
+0      ``fe_req_valid`` to ``fe_req_ready``             +34.0     -31.0     0/17     +44.2
+1      ``bc_rp_id[4]`` to ``u_bank1/rp_id[4]`` (top)    +42.3     -22.7     10/1     +232.1
+1      ``rp_id[4]`` to ``b4_repair_keeps_next`` (bank)  +36.1     +11.1     6/3      +95.9
+1      ``rp_id[2]`` to ``in_rp_id[2]`` (bank)           +207.6    +182.6    4/0      +60.0
+2      ``in_tr_id[2]`` to ``queued[139]``, training     +7.5      -57.5     12/6     +178.3
+2      ``in_lk_pc[10]`` to ``b3_early_hist[29]``        +61.3     -3.7      11/7     +144.5
+3      history SRAM to ``b4_slot_match[3]``             +108.4    +43.4     9/3      +172.0
+4      ``b4_tag[10]`` to ``b5_record[33]``              +15.6     -49.4     9/10     +138.4
+4      tagged SRAM to ``b5_record[33]``                 +26.5     -38.5     7/9      +172.8
+5      ``b5_repair_other`` to ``rs_bypass`` (bank)      +31.8     +6.8      6/2      +149.2
+5      ``b5_repair_other`` to an SHB entry              +94.4     +29.4     13/2     +308.1
+5      ``u_bank6/rs_conf[0]`` to ``fe_rsp_conf[0]``     +50.7     -14.3     9/2      +198.6
+AXI    ``read_word[5]`` to ``s_axi_rdata[13]``          +1,542.6  +1,412.6  11/2
+CDC    ``repair_id[3]`` to ``s_axi_rdata[5]``           +34.6     -30.4     12/5     +154.0
+=====  ===============================================  ========  ========  =======  =========
+
+On the failing register paths SLVT gains at least 2.8 times what the stage
+needs, because most of their cells are still RVT, and the RVT repeaters of the
+spine gain most (39% of the broadcast path's cell delay). Where a path is
+already LVT the gain is smaller, 16.5% of the cell delay from ``tr_id[2]`` to
+``fe_req_ready`` and 12.7% from ``fe_req_valid``, whose 17 cells are all LVT,
+and that is not enough there (case a). The grade puts SLVT on the cones of the
+failing stages and of the bank's two thin port paths. Cycle 3 and the SHB
+write stay in RVT and LVT.
+
+Partition budgets at 1,111 ps
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The split binds only the bank's build, because the top's sign-off times the
+bank pins with the bank's own views. The flat check shows what each level
+used on the worst spine path of each direction. The top's part runs from the
+bank's mean clock arrival to the bank pin, and the bank's from the pin to its
+register or from its mean to the pin, both in ps and without uncertainty.
+
+=================  ===================================================  =====  =====  ========  ========
+Direction          Worst flat path, revision A (R26)                    Top    Bank   1,176 ps  1,111 ps
+=================  ===================================================  =====  =====  ========  ========
+Into the banks     ``bc_rp_id[4]`` to ``u_bank1/b4_repair_keeps_next``  748.5  388.6  +3.9      -61.1
+Out of the banks   ``u_bank6/b5_repair_other`` to ``fe_rsp_conf[0]``    677.0  420.2  +43.8     -21.2
+Release 1.1 split                                                       700    441
+Grade split                                                             660    416
+=================  ===================================================  =====  =====  ========  ========
+
+On the way in the top overran its 700 ps by 48.5 ps, while the bank stayed
+52 ps inside its share even with a 39 ps hold buffer at its pin. We keep the
+grade's split of 660 and 416 ps. The bank meets it on the way in already and
+misses it by 4.2 ps on the way out, which R27's placed bank recovered (about
++49 ps at ``rs_bypass``). R27's bank has since passed sign-off at this split
+with +3.1 ps of setup. The top has to
+find 88.5 and 17 ps, and its levers (case c below) are cheaper than the
+bank's. A split taken from the measured ratio, about 708 and 368 ps, would
+leave the top's placement as it is and ask the bank for another 52 ps on its
+outputs.
+
+Port paths at 1,111 ps
+^^^^^^^^^^^^^^^^^^^^^^
+
+================  ======  ====================================================  ========  ========
+Ports             Budget  Worst path (R26)                                      1,176 ps  1,111 ps
+================  ======  ====================================================  ========  ========
+``fe_*`` in       470     ``fe_req_valid`` to ``fe_req_ready``                  +34.0     -31.0
+``tr_*`` in       640     ``tr_valid`` to ``train_valid``                       +22.1     -42.9
+``tr_*`` in       640     ``tr_id[2]`` to ``fe_req_ready``                      +25.7     -39.3
+``rp_*`` in       600     ``rp_id[2]`` to ``repair_at_retired``                 +11.6     -53.4
+``pv_*`` in       590     ``pv_level[1]`` to ``level[1]``                       +271.4    +206.4
+``scan_in*``      470     ``scan_in[37]`` to ``u_bank6/scan_in[1]`` (``func``)  +42.1     -22.9
+``s_axi_*`` in    1,180   ``s_axi_awvalid`` to ``s_axi_awready``                +797.1    +667.1
+``fe_rsp_*`` out  470     ``fe_rsp_hit`` register to its port                   +152.3    +87.3
+``scan_out*``     470     ``u_bank7/scan_out[1]`` to ``scan_out[43]``           +98.9     +33.9
+``s_axi_*`` out   1,180   ``s_axi_rdata[11]`` register to its port              +902.6    +772.6
+================  ======  ====================================================  ========  ========
+
+An input port path counts from the late clock of the SDC's reference register
+and ends at the early clock of its own, so it pays the 85 to 92 ps between
+them on the top's 570 ps insertion, and no common path gives any back. The
+registers of the failing inputs sit within 3 ps of the mean, and at 1,111 ps
+their own paths keep +85.4 ps (``fe_req_ready``), +407.8 ps (``train_valid``)
+and +742.5 ps (``repair_at_retired``) in R26. Only ``fe_req_ready`` is
+clocked late (case a). A late clock on the other two would cost hold at FF
+once repair speeds their inputs up.
+
+Known hard cases
+^^^^^^^^^^^^^^^^
+
+====  ======================================  ==========================  ==============  ============
+Case  Path                                    Earlier figure              R26             1,111 ps
+====  ======================================  ==========================  ==============  ============
+a     ``fe_req_valid`` to ``fe_req_ready``    +27.9 (R14)                 +34.0           -31.0
+b     ``rp_id[2]`` to ``repair_at_retired``   +11.6 (R21)                 +11.6           -53.4
+c     ``bc_rp_id[4]`` to ``u_bank1``, flat    A +3.9 (R21), B +0.9 (R25)  A +3.9, B +0.9  -61.1, -64.1
+d     ``repair_id[3]`` to ``s_axi_rdata[5]``  +34.6 (R21)                 +34.6           -30.4
+====  ======================================  ==========================  ==============  ============
+
+Case (a) was measured by R14 on R13's top. In R26 the worst path into
+``fe_req_ready`` comes from ``tr_id[2]`` instead (-39.3 ps at 1,111 ps). The
+register sits at x = 305 um, where the fetch inputs from the west edge meet
+the training and repair terms from their pins at x = 277 to 299 um, and fetch
+spends about 180 ps in five repeaters to get there. Ready and unretired-count
+logic against the west edge would move that wire onto ``tr_id`` and
+``rp_valid`` (-39.3 and -25.4 ps at 1,111 ps), so placement only trades one
+side for the other. R27's top had every cell of the fetch path in SLVT and
+still missed by 3.4 ps after extraction, so the grade's ECO also gives the
+register's clock pin a ``BUFx2`` of its own, about 23 ps at SS, which keeps
+it within the plan's 50 ps of the mean. Its own paths had +158 ps in R27.
+In R29 the path reads +16.8 ps on the extracted top, and the register's
+own output to ``fe_req_ready`` +132.0 ps.
+
+Case (b). R26 placed ``repair_at_retired`` and ``train_valid`` at x = 480 um,
+188 um east of their pins, near the event counters that they feed. On the
+repair side two repeaters carry the compare there (about 110 ps). The grade
+leaves both where the placer puts them and lets repair put SLVT on the
+compare and its repeaters, which gains 94.0 ps on the path as built.
+In R29 the path reads +46.8 ps on the extracted top.
+
+Case (c). The flat path is the sum of both levels, so no split can help. Of
+the top's 748.5 ps, 676.5 ps are data: clock to output and ten cells of
+spine, eight of them RVT buffers. B's own route of the top brings the same
+cells 3.7 ps later to the bank pin. R26 placed the six ``bc_rp_id`` registers
+at x = 437 to 455 um, 380 um from the ``rp_id`` pins of banks 0 and 1
+(x = 75 um) and 53 um from those of banks 6 and 7 (x = 508 um), at about
+1.5 ps per um of spine. SLVT on the repeaters and on the bank's compare gains
+up to 232 and 96 ps, more than the path needs, so the grade lets repair put
+SLVT and sizes there and leaves the registers where the placer puts them.
+Every bank input keeps a minimum input delay of 0 ps, which the
+configuration's port entry requires, so the bank's hold buffers at its pins
+stay. The project's flat check judges the sum. On R29's top with R27's bank
+it reads +5.7 ps of setup at SS, and its worst paths end inside the banks
+(``b5_record[29]``), not on the spine.
+
+Case (d). The crossing runs on one ``clk`` period and no row of the pipeline
+table covers it. It is closed as a timed path with SLVT (154.0 ps) and no
+multicycle exception. In R29 the worst crossing reads +34.6 ps (``repair_id[1]`` to
+``s_axi_rdata[9]``).
+
+R26 adds four stages that miss by more than 40 ps at 1,111 ps: the checkpoint
+restore, ``tr_valid`` to ``train_valid`` (as case b), the bank's training
+write and its way compare. Each closes with SLVT on its cone.
+
+Clock tree
+^^^^^^^^^^
+
+The specification holds clock nets to 80 ps. Release 1.1's top feeds the four
+bank buffers of each half of the spine from one branch buffer between two
+columns, over about 200 um of wire, and their far inputs read 93.7 ps at SS
+(R26), while the timer held them to the design limit and sign-off judges
+register clock pins only. The project's clock-net check now measures every
+tree pin. The grade's tree gives each column's pair of bank buffers a buffer
+of its own at the column. With that tree (R28) no clock pin of the routed top read more than 66.6 ps,
+but the ECO's router could not route that database, so R29 keeps release
+1.1's trunk and its feeds stay over the limit, at 88.1 ps at SS on the east branch's four bank buffers (R29), open in
+``signoff/pending``.
+
+Hold, drop and SLVT share
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.1 meets hold at FF by +10.0 ps (bank) and +3.5 ps (top) with 5 ps of
+uncertainty, and revision B by +4.9 and +1.2 ps with 10 ps (sign-off, R25).
+The flat check reads +3.5 ps (A) and +1.2 ps (B) in R26. Hold buffers take
+1.85% of the bank's cell area and 2.42% of the top's. The grade repairs hold
+at FF with 10 ps from its first clock tree stage, after the setup repair that
+places SLVT, because SLVT also speeds up the short paths through the cells it
+replaces. The SRAM inputs keep their 55 ps. Even twice release 1.1's hold
+buffers would stay under 5% of the cell area.
+
+Release 1.1 drops 0.378% (VDD) and 0.413% (VSS) in the bank and 0.814% and
+0.833% at the top (sign-off, R19, whose databases R25 and R26 rebuilt byte for
+byte). The figures of R11 and R13 given earlier predate the grids of R15. The
+drop follows the current, and switching rises by 5.9% at 900 MHz. At SS an
+SLVT cell leaks about 6 times an LVT one and 40 times an RVT one (82, 13 and
+1.9 nW for ``BUFx2``), and a bank leaks 0.71 mW of its 26.19 mW (R15), so even
+32% of its cells in SLVT add less than 1 mW. With about 9% more current we
+expect 0.45% in the bank and 0.91% at the top, 1.36% summed, so the shares of
+0.5% and 1.5% stand. R27's grade bank drew 27.3 mW at SS in sign-off, 4.4% more
+than release 1.1's, which is inside this estimate.
+
+The failing cones set the SLVT share. In R26, 694 bank endpoints lie within
+130 ps of failing at 1,176 ps, so within 65 ps at 1,111 ps, and their worst
+paths hold 2,146 cells (9.9% of 21,700, 342 of them LVT). At the top 122 such
+endpoints hold 1,172 cells (6.1% of 19,253). We expect about 10% SLVT in the
+bank and 6% at the top, against the limit of 32%. Repair used much less
+(R27 and R29: 0.13% in the bank and 1.34% at the top), since sizing up and
+the LVT that it already chose closed most of those cones.
+
+Figures that follow the period
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+=================================================  ========  ===========================================
+Figure                                             1,111 ps  Note
+=================================================  ========  ===========================================
+``rst_n`` and ``axi_rst_n`` maximum delay          1,111 ps  +402.0 ps at 1,176 ps (R26), so +337 ps
+Port register bound in sign-off, 5% of the period  55.6 ps   the plan's 50 ps stays; R26 within +30.2 ps
+Placed timing before routing, 5% of the period     55.6 ps
+Bank spine port delays (``spine_top_budget``)      660 ps    700 ps in release 1.1
+=================================================  ========  ===========================================
 
 RTL freeze
 ----------

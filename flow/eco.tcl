@@ -230,36 +230,6 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Late clock for named registers
-# A register whose input path no repair closes, while its own fan-out has
-# slack to spare, gets a buffer of its own at its clock pin. Each name is a
-# pattern that must match exactly one instance. The buffer is legalized and
-# both clock nets are routed again below, with the other new cells.
-if {[info exists ::env(LATE_CLOCK_REGISTERS)]} {
-  set late_cell [[ord::get_db] findMaster $::env(LATE_CLOCK_CELL)]
-  set index 0
-  foreach pattern $::env(LATE_CLOCK_REGISTERS) {
-    set matched [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] $pattern]
-    if {[llength $matched] != 1} {
-      error "eco: late clock pattern $pattern matches [llength $matched] instances"
-    }
-    set register [$block findInst [lindex $matched 0]]
-    set clock_pin [$register findITerm CLK]
-    set clock_net [$clock_pin getNet]
-    set late_net [odb::dbNet_create $block late_clock_$index]
-    $late_net setSigType CLOCK
-    set buffer [odb::dbInst_create $block $late_cell late_clock_buffer_$index]
-    [$buffer findITerm A] connect $clock_net
-    $clock_pin disconnect
-    $clock_pin connect $late_net
-    [$buffer findITerm Y] connect $late_net
-    $buffer setLocation {*}[$register getLocation]
-    $buffer setPlacementStatus PLACED
-    puts "eco: [$register getName] clocked through [$buffer getName]"
-    incr index
-  }
-}
-
 # Slew and capacitance
 # Only nets that miss a limit on the extracted parasitics are repaired, and
 # the others are held. With its margin, repair_design also buffers nets that
@@ -287,6 +257,39 @@ foreach net [get_nets *] {
 }
 set_dont_touch $held
 global_route -start_incremental
+
+# Late clock for named registers
+# A register whose input path no repair closes, while its own fan-out has
+# slack to spare, gets a buffer of its own at its clock pin. Each name is a
+# pattern that must match exactly one instance. The buffer is legalized and
+# both clock nets are routed again below, with the other new cells, which
+# needs the incremental global route to be open when they change (in R29 the
+# new net was left without a wire).
+if {[info exists ::env(LATE_CLOCK_REGISTERS)]} {
+  set late_cell [[ord::get_db] findMaster $::env(LATE_CLOCK_CELL)]
+  set index 0
+  foreach pattern $::env(LATE_CLOCK_REGISTERS) {
+    set matched [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] $pattern]
+    if {[llength $matched] != 1} {
+      error "eco: late clock pattern $pattern matches [llength $matched] instances"
+    }
+    set register [$block findInst [lindex $matched 0]]
+    set clock_pin [$register findITerm CLK]
+    set clock_net [$clock_pin getNet]
+    set late_net [odb::dbNet_create $block late_clock_$index]
+    $late_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $late_cell late_clock_buffer_$index]
+    [$buffer findITerm A] connect $clock_net
+    $clock_pin disconnect
+    $clock_pin connect $late_net
+    [$buffer findITerm Y] connect $late_net
+    $buffer setLocation {*}[$register getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "eco: [$register getName] clocked through [$buffer getName]"
+    incr index
+  }
+}
+
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 20
 unset_dont_touch $held
 puts "eco: [dict size $missing] nets over a limit, [llength $held] held"
@@ -324,6 +327,11 @@ puts "eco: wires of $rewired nets taken out"
 global_route -end_incremental
 puts "eco: [expr {[llength [$block getInsts]] - $cells_before + $fill_removed}] instances added"
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 10 -verbose 1
+foreach net [$block getNets] {
+  if {[string match late_clock_* [$net getName]] && [$net getWire] eq "NULL"} {
+    error "eco: [$net getName] has no wire after routing"
+  }
+}
 set fillers {}
 foreach vt $vt_list {
   set tag [string map {VT ""} $vt]

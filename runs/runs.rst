@@ -398,4 +398,13 @@ this table.
      - 0
      - 2 markers left by routing
      - no final database
+   * - R29
+     - ``musette_itp``, 900 MHz grade
+     - R27's tree, the fetch ready register clocked late by the ECO; own checks of the grade; record ``runs/r29_grade_top.rst``
+     - +3.8 top; flat +5.7
+     - 0
+     - +1.1 top, flat +7.2 (FF, 10 ps uncertainty)
+     - 0
+     - 0 after the ECO
+     - own checks pass but ``clock_slew`` (88.1 ps at the bank feeds, open); SLVT 1.34% of the top's cells; drop 0.85% and 0.87%
 

@@ -8,6 +8,9 @@ import traceback
 
 import odb
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "checks"))
+from verdicts import pending_rows  # noqa: E402
+
 KEEPOUT_UM = 20.0
 LOADED = {}
 LOWEST_OPEN_LEVEL = 6
@@ -49,18 +52,6 @@ class Report:
     def close(self):
         for row in sorted(set(self.pending) - self.used):
             self.item("pending", False, f"row {row} covers nothing that fails")
-
-
-def pending_rows(path):
-    """Keys of the project's own open items for this check (floorplan.ITEM)."""
-    rows = []
-    if os.path.isfile(path):
-        with open(path) as handle:
-            for line in handle:
-                fields = line.split()
-                if fields and fields[0].startswith("floorplan."):
-                    rows.append(fields[0])
-    return rows
 
 
 def load(path):
@@ -559,7 +550,7 @@ def main():
     args = parser.parse_args()
     top_chains = {k: int(v) for k, v in (item.split(":") for item in args.top_chains.split(","))}
 
-    report = Report(pending_rows(args.pending))
+    report = Report(pending_rows(args.pending, "floorplan."))
     runs = [lambda: check_bank(report, args.bank, args.bank_utilization, args.bank_chains)]
     if args.reference_bank:
         runs.append(lambda: check_same(report, "bank", args.bank, args.reference_bank))

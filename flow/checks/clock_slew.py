@@ -6,7 +6,7 @@ import os
 import re
 import subprocess
 
-from verdicts import Summary
+from verdicts import Summary, pending_rows
 
 LIMIT_PS = 80.0
 JUDGED_CORNER = "slow"
@@ -46,17 +46,6 @@ class Report(Summary):
         for row in self.pending:
             if row not in self.used and any(fnmatch.fnmatchcase(key, row) for key in self.judged):
                 self.item(False, "pending", f"row {row} covers nothing that fails")
-
-
-def pending_rows(path):
-    rows = []
-    if os.path.isfile(path):
-        with open(path) as handle:
-            for line in handle:
-                fields = line.split()
-                if fields and fields[0].startswith("clock_slew."):
-                    rows.append(fields[0])
-    return rows
 
 
 def run_session(args, corner, stem):
@@ -201,7 +190,7 @@ def main():
     if os.path.exists(summary):
         os.remove(summary)
 
-    report = Report(f"clock_slew.{args.level}_{args.revision}", pending_rows(args.pending))
+    report = Report(f"clock_slew.{args.level}_{args.revision}", pending_rows(args.pending, "clock_slew."))
     if JUDGED_CORNER not in args.corners:
         report.item(False, "corners", f"{' '.join(args.corners)} leaves out the judged corner {JUDGED_CORNER}")
     report.guarded("run", check, args, report)

@@ -51,3 +51,15 @@ def load_block(path, design):
     if block.getName() != design:
         raise RuntimeError(f"{path} holds {block.getName()}, not {design}")
     return db, block
+
+
+def pending_rows(path, prefix):
+    """Keys of the project's own open items in signoff/pending that start with prefix."""
+    rows = []
+    if os.path.isfile(path):
+        with open(path) as handle:
+            for line in handle:
+                fields = line.split()
+                if fields and fields[0].startswith(prefix):
+                    rows.append(fields[0])
+    return rows

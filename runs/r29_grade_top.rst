@@ -90,7 +90,22 @@ same figures within 0.1 ps):
      - +85.4
      - +132.0
 
+Sign-off
+--------
+
+::
+
+    PASS  drc          3 of 3 items passed, 2676 s
+    PASS  levels       1 of 1 items passed
+    SIGNOFF PASS musette_itp_900: 30 passed; not applicable: frozen, ...; record written
+
+The ``--record`` run wrote the top's figures to ``runs/signoff.csv``: setup
++3.8 ps, hold +1.1 ps, 227.0 mW on the workload at SS with eight banks.
+
 Not run or open
 ---------------
+
+- No make of all six configurations from an empty build folder has run, so
+  release 1.2 is not made.
 
 - The bank clock feeds stay as release 1.1's: 88.1 ps at SS on the east branch's four bank buffers (R29), open in ``signoff/pending``.

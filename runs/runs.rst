@@ -406,5 +406,5 @@ this table.
      - +1.1 top, flat +7.2 (FF, 10 ps uncertainty)
      - 0
      - 0 after the ECO
-     - own checks pass but ``clock_slew`` (88.1 ps at the bank feeds, open); SLVT 1.34% of the top's cells; drop 0.85% and 0.87%
+     - SIGNOFF PASS with ``--record`` (227.0 mW); own checks pass but ``clock_slew`` (88.1 ps at the bank feeds, open); SLVT 1.34% of the top's cells; drop 0.85% and 0.87%
 

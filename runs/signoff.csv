@@ -69,6 +69,24 @@ musette_itp,setup_slack_ns,0.010287
 musette_itp,synth_cells,13036
 musette_itp,timed_endpoints,14214
 musette_itp,wire_length_um,326980
+musette_itp_900,bench_cycles,1932
+musette_itp_900,bench_lookup_rate_pct,100
+musette_itp_900,bench_train_rate_pct,100
+musette_itp_900,bench_window_end_ns,2031
+musette_itp_900,bench_window_start_ns,252
+musette_itp_900,cell_area_um2,2625.44
+musette_itp_900,core_area_um2,111759
+musette_itp_900,die_area_um2,113244
+musette_itp_900,excepted_endpoints,8
+musette_itp_900,exceptions,4
+musette_itp_900,hold_slack_ns,0.001081
+musette_itp_900,max_delays_ns,1.111
+musette_itp_900,period_ns,1.111
+musette_itp_900,power_mw,226.972
+musette_itp_900,setup_slack_ns,0.003768
+musette_itp_900,synth_cells,13036
+musette_itp_900,timed_endpoints,14214
+musette_itp_900,wire_length_um,329775
 musette_itp_b,bench_cycles,1932
 musette_itp_b,bench_lookup_rate_pct,100
 musette_itp_b,bench_train_rate_pct,100

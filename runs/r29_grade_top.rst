@@ -102,6 +102,9 @@ Sign-off
 The ``--record`` run wrote the top's figures to ``runs/signoff.csv``: setup
 +3.8 ps, hold +1.1 ps, 227.0 mW on the workload at SS with eight banks.
 
+``make handoff-itp_bank_900`` and ``make handoff-musette_itp_900``, run by
+hand after sign-off, gave ``HANDOFF PASS`` for both grade levels.
+
 Not run or open
 ---------------
 

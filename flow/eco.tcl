@@ -14,9 +14,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_flow_rc
 
-# The bank routes up to M6 and the top up to M7
+# The bank routes up to M6 and the top up to M7. Clock nets that this stage
+# routes again start on M4, or on CLOCK_MIN_LAYER where it is set.
 set top_layer [expr {[info exists ::env(TOP_ROUTING_LAYER)] ? $::env(TOP_ROUTING_LAYER) : "M6"}]
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set clock_min_layer [expr {[info exists ::env(CLOCK_MIN_LAYER)] ? $::env(CLOCK_MIN_LAYER) : "M4"}]
+set_routing_layers -signal M2-$top_layer -clock $clock_min_layer-$top_layer
 set reports $::env(REPORT_DIR)
 set block [ord::get_db_block]
 
@@ -290,10 +292,46 @@ if {[info exists ::env(LATE_CLOCK_REGISTERS)]} {
   }
 }
 
+# Clock buffers given a larger cell
+# Each item, pattern:cell with commas between items, names one instance by
+# a pattern that must match exactly it, and the cell it becomes. The buffer
+# is legalized, and both its nets lose their wires below and are routed
+# again, whether or not legalizing moves it (a pin that changes shape in
+# place keeps its location, which is all that the comparison of pins reads).
+set resized_nets {}
+if {[info exists ::env(CLOCK_RESIZE)]} {
+  foreach item [split $::env(CLOCK_RESIZE) ,] {
+    lassign [split $item :] pattern cell
+    set matched [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] $pattern]
+    if {[llength $matched] != 1} {
+      error "eco: clock resize pattern $pattern matches [llength $matched] instances"
+    }
+    set inst [$block findInst [lindex $matched 0]]
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} {
+      error "eco: no cell $cell"
+    }
+    set old [[$inst getMaster] getName]
+    if {![$inst swapMaster $master]} {
+      error "eco: [$inst getName] cannot become $cell"
+    }
+    $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend resized_nets [$net getName]
+      }
+    }
+    puts "eco: [$inst getName] from $old to $cell"
+  }
+}
+
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 20
 unset_dont_touch $held
 puts "eco: [dict size $missing] nets over a limit, [llength $held] held"
-repair_timing -setup -hold -setup_margin 0 -hold_margin 0 -repair_tns 100
+# Hold is repaired to ECO_HOLD_MARGIN (ps, 0 where it is not set)
+set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
+repair_timing -setup -hold -setup_margin 0 -hold_margin $eco_hold_margin -repair_tns 100
 
 # Only new and resized cells are legalized, so the others keep their wires
 set locked {}
@@ -317,6 +355,13 @@ dict for {name terms} [net_pins] {
   if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} {
     continue
   }
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rewired
+  }
+}
+foreach name $resized_nets {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire

@@ -164,9 +164,16 @@ $(eval $(call top_stage,routed,$(TOP)/grt.odb $(TOP)/reports/grt_gate.txt $(TOP_
 # Registers whose clock pin the ECO gives a buffer of its own, and its cell
 TOP_LATE_CLOCK_REGISTERS ?=
 TOP_LATE_CLOCK_CELL ?= BUFx2_ASAP7_75t_R
-TOP_LATE_CLOCK = $(if $(TOP_LATE_CLOCK_REGISTERS),LATE_CLOCK_REGISTERS=$(TOP_LATE_CLOCK_REGISTERS) LATE_CLOCK_CELL=$(TOP_LATE_CLOCK_CELL))
-$(eval $(call top_stage,eco,$(TOP)/routed.odb $(TOP_BANK_VIEWS),flow/eco.tcl,SLEW_MARGIN=$(TOP_SLEW_MARGIN) $(TOP_LATE_CLOCK),\
-  IN_DB=$(TOP)/routed.odb $(TOP_BACK_ENV) SLEW_MARGIN=$(TOP_SLEW_MARGIN) $(TOP_LATE_CLOCK)))
+# Clock buffers that the ECO gives a larger cell, as pattern:cell, several
+# separated by commas
+TOP_CLOCK_RESIZE ?=
+# Lowest layer of the clock nets that the ECO routes again (M4 if empty)
+TOP_ECO_CLOCK_MIN_LAYER ?=
+# Hold margin of the ECO's repair in ps (0 if empty)
+TOP_ECO_HOLD_MARGIN ?=
+TOP_ECO_CLOCK = $(if $(TOP_LATE_CLOCK_REGISTERS),LATE_CLOCK_REGISTERS=$(TOP_LATE_CLOCK_REGISTERS) LATE_CLOCK_CELL=$(TOP_LATE_CLOCK_CELL))$(if $(TOP_CLOCK_RESIZE), CLOCK_RESIZE=$(TOP_CLOCK_RESIZE))$(if $(TOP_ECO_CLOCK_MIN_LAYER), CLOCK_MIN_LAYER=$(TOP_ECO_CLOCK_MIN_LAYER))$(if $(TOP_ECO_HOLD_MARGIN), ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN))
+$(eval $(call top_stage,eco,$(TOP)/routed.odb $(TOP_BANK_VIEWS),flow/eco.tcl,SLEW_MARGIN=$(TOP_SLEW_MARGIN) $(TOP_ECO_CLOCK),\
+  IN_DB=$(TOP)/routed.odb $(TOP_BACK_ENV) SLEW_MARGIN=$(TOP_SLEW_MARGIN) $(TOP_ECO_CLOCK)))
 $(eval $(call top_stage,final,$(TOP)/eco.odb $(TOP_BANK_VIEWS),flow/final.tcl,,\
   IN_DB=$(TOP)/eco.odb $(TOP_BACK_ENV) OUT_DIR=$(TOP)))
 

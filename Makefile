@@ -147,6 +147,9 @@ $(eval $(call bank_stage,eco,$(BANK)/routed.odb,flow/eco.tcl,$(REPAIR_SETTINGS),
 $(eval $(call bank_stage,final,$(BANK)/eco.odb,flow/final.tcl,,\
   IN_DB=$(BANK)/eco.odb FLOW_CORNERS="$(REPAIR_CORNERS)" SDC_FILE=$(BANK_SDC) REPORT_DIR=$(BANK)/reports OUT_DIR=$(BANK)))
 $(BANK)/cts.odb: | $(BANK)/reports
+# The final stage writes the parasitics beside its database; revision B's
+# repair reads them (an order-only input of its stage hash)
+$(BANK)/final_slow.spef $(BANK)/final_fast.spef $(BANK)/final_typical.spef: $(BANK)/final.odb ;
 
 # Clock arrivals at each corner, port registers against the mean
 # Arguments: database, parasitics or empty for the placement estimate, report

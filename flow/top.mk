@@ -176,6 +176,8 @@ $(eval $(call top_stage,eco,$(TOP)/routed.odb $(TOP_BANK_VIEWS),flow/eco.tcl,SLE
   IN_DB=$(TOP)/routed.odb $(TOP_BACK_ENV) SLEW_MARGIN=$(TOP_SLEW_MARGIN) $(TOP_ECO_CLOCK)))
 $(eval $(call top_stage,final,$(TOP)/eco.odb $(TOP_BANK_VIEWS),flow/final.tcl,,\
   IN_DB=$(TOP)/eco.odb $(TOP_BACK_ENV) OUT_DIR=$(TOP)))
+# Parasitics written beside the final database (read by revision B's repair)
+$(TOP)/final_slow.spef $(TOP)/final_fast.spef $(TOP)/final_typical.spef: $(TOP)/final.odb ;
 
 # GDS with the bank's own GDS merged in
 $(TOP)/final.gds: $(TOP)/final.odb $(BANK)/final.gds

@@ -429,13 +429,17 @@ by the review. Figures in the last column name their run.
      - Serious
      - An own check, ``make clock-slew``, judges every clock-net pin at SS
        and fails on a bank with one tree buffer cut to a ``BUFx2``. The
-       grade's top gives each column's pair of bank buffers a buffer of its
-       own. Release 1.1's tops stay as released, open in
-       ``signoff/pending``.
+       grade's ECO gives both branch buffers of the bank trunk a ``BUFx24``
+       and routes their nets again from M5, with hold repaired to 3 ps.
+       Release 1.1's tops stay as released, open in ``signoff/pending``.
      - ``make clock-slew`` on R26 (93.7 and 93.5 ps, open). R28's tree with
        column buffers read 66.6 ps at worst, but its ECO stopped in the
-       router (DRT-1231), so R29 keeps release 1.1's trunk, whose feeds read
-       88.1 ps at SS, open in ``signoff/pending``.
+       router (DRT-1231). On R29's routed top the larger branch buffers
+       routed from M4 left 86.8 ps, from M5 67.8 ps (R30); the first of
+       those from M5 missed hold at FF by 0.2 ps at ``tr_target[10]``, the
+       third, with hold repaired to 3 ps, passed sign-off's timing checks
+       (setup +2.1 ps, hold +3.1 ps). Full sign-off: the release make
+       (R31).
    * - 38
      - The plan gave the bank's ``rp_id`` and ``id_newest`` a minimum input
        delay. The configuration's ``input_ns`` allows at most 0 ps, so

@@ -638,7 +638,12 @@ Views
 -----
 
 ``make handoff`` collects the views of each level and revision in one folder
-under ``build/``. Nothing of it is committed. The three corners are SS
+under ``build/``: ``handoff/itp_bank_a``, ``itp_bank_b``, ``musette_itp_a``,
+``musette_itp_b``, and the 900 MHz grade's ``itp_bank_900`` and
+``musette_itp_900``. The grade's folders hold the same views as the table
+below, made by the same scripts from the grade's databases, with SDCs from
+the grade's file, the level's and revision B's in that order, and timing and
+IR reports from the grade's sign-off runs. Nothing of it is committed. The three corners are SS
 (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), as the kit's
 libraries state them, and files named ``slow``, ``typical`` and ``fast``
 belong to them in that order.

@@ -613,11 +613,12 @@ bank buffers of each half of the spine from one branch buffer between two
 columns, over about 200 um of wire, and their far inputs read 93.7 ps at SS
 (R26), while the timer held them to the design limit and sign-off judges
 register clock pins only. The project's clock-net check now measures every
-tree pin. The grade's tree gives each column's pair of bank buffers a buffer
-of its own at the column. With that tree (R28) no clock pin of the routed top read more than 66.6 ps,
-but the ECO's router could not route that database, so R29 keeps release
-1.1's trunk and its feeds stay over the limit, at 88.1 ps at SS on the east branch's four bank buffers (R29), open in
-``signoff/pending``.
+tree pin. A tree that gives each column's pair of bank buffers a buffer of
+its own (R28) read no more than 66.6 ps on the routed top, but the ECO's
+router could not route that database. The grade keeps release 1.1's trunk,
+whose feeds read 88.1 ps at SS on the east branch's four bank buffers
+(R29), and its ECO gives both branch buffers a ``BUFx24``, routes their nets
+again from M5 and repairs hold to 3 ps: 67.8 ps at worst (R30).
 
 Hold, drop and SLVT share
 ^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -407,4 +407,12 @@ this table.
      - 0
      - 0 after the ECO
      - SIGNOFF PASS with ``--record`` (227.0 mW); own checks pass but ``clock_slew`` (88.1 ps at the bank feeds, open); SLVT 1.34% of the top's cells; drop 0.85% and 0.87%
-
+   * - R30
+     - ``musette_itp``, 900 MHz grade
+     - ECO on R29's routed top: both bank-trunk branch buffers to BUFx24, their clock nets routed again from M5, hold repaired to 3 ps; record ``runs/r30_grade_clock_feeds.rst``
+     - +2.1 top (sign-off's timing checks)
+     - 0
+     - +3.1 top
+     - 0
+     - 0 after the ECO
+     - bank clock feeds 67.8 ps at SS (88.1 in R29), clock-net check passes; full sign-off left to the release make

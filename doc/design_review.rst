@@ -485,3 +485,25 @@ by the review. Figures in the last column name their run.
      - Minor
      - 3.15 mV in a bank and 9.45 mV at the top.
      - Plan, Power grid and IR drop.
+   * - 44
+     - A bank's ``reset_seen`` guards (``itp_bank``, ``itp_bank_arbiter``)
+       arm on the first low of the bank's ``rst_n`` at a clock edge. The
+       top's reset synchronizer and its ``bank_rst_n`` register have no
+       reset of their own, so after power-up a bank samples three arbitrary
+       values of ``rst_n`` before the real reset reaches it, and a low then
+       a high arms the guard while arbitrary top registers drive a beat.
+       Found by sign-off's gate-level runs with random initial state on the
+       grade's final top (R31): every test stopped at the third edge with
+       seeds 1 and 3. The function is unharmed, since the real reset follows
+       one edge later and the walk then clears every SRAM row.
+     - Major
+     - Open. The guard should arm only once ``rst_n`` has been low for more
+       edges than that window; the change is to frozen RTL and needs a patch
+       that the grade's make applies to a copy, with the locked bench and
+       the mutants run on it. Release 1.1's tops and R29's grade top passed
+       the same seeds because their netlists draw other initial values, so
+       the weakness stands in every build.
+     - ``signoff/pending`` row ``musette_itp_900:gatesim`` (R31). By hand,
+       the gate-level bench built again from sign-off's files with the four
+       bank modules' guards arming after four low edges passed seeds 1 to 3
+       of four tests and four seeds of the other eight (R31, a diagnostic).

@@ -614,8 +614,8 @@ parasitics, Liberty views and SDCs replace release 1.1's as a set.
        0.354% (R27, SIGNOFF PASS)
    * - Top
      - setup +10.3 ps, hold +3.5 ps (A, R19)
-     - setup +3.8 ps, hold +1.1 ps at FF; flat setup +5.7 ps, hold +7.2 ps,
-       skew 78.3 ps (R29)
+     - setup +2.1 ps, hold +3.1 ps at FF; flat setup +5.7 ps, hold +6.0 ps,
+       skew 76.2 ps; bank clock feeds 67.8 ps at SS (R31)
    * - Port registers
      - within 50 ps of their level's mean
      - the same, with ``fe_req_ready`` clocked by a buffer of its own,
@@ -630,8 +630,9 @@ the power on the workload rise with the clock and the SLVT leakage.
 The bank's drop reads 0.354% and the top's 0.85% (VDD) and 0.87% (VSS) at
 SS, 1.22% summed (R27, R29). Hold at the inputs follows the same rule as release 1.1's: the
 hold side of every budget is 0 ps at the mean clock arrival, now with 10 ps
-of uncertainty. The worst input hold at FF is +1.1 ps (``tr_target[10]``), and the
-``clk`` to ``axi_clk`` crossing has +34.6 ps of setup at SS and +42.8 ps of
+of uncertainty. The worst hold at FF is +3.1 ps, after the ECO's hold buffers on
+``tr_target[6]``, ``[7]`` and ``[10]`` (R31), and the
+``clk`` to ``axi_clk`` crossing had +34.6 ps of setup at SS and +42.8 ps of
 hold at FF (R29).
 
 Views

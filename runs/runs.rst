@@ -416,3 +416,12 @@ this table.
      - 0
      - 0 after the ECO
      - bank clock feeds 67.8 ps at SS (88.1 in R29), clock-net check passes; full sign-off left to the release make
+   * - R31
+     - both levels, both revisions and the 900 MHz grade
+     - ``make release`` at ``27de4c3`` from an empty folder; record ``runs/r31_release_1_2_make.rst``
+     - grade top +2.1
+     - 0
+     - grade top +3.1 (FF)
+     - 0
+     - drc passed on the grade's levels
+     - release 1.1's seven digests unchanged; ``itp_bank``, ``itp_bank_b``, ``itp_bank_900`` SIGNOFF PASS under ``--release``; ``musette_itp_900`` FAIL on ``gatesim`` alone (reset guards under random initial state); own checks of A and of the grade pass

@@ -12,56 +12,53 @@ them holds the path history, the per-ID checkpoints, the privilege hold and
 the AXI4-Lite registers. The target is ASAP7 at 850 MHz. Revision B is
 reached from the routed revision A by ECO.
 
-<img src="runs/img/routed_top_r16.png" width="640" alt="Routed top level, run R16">
+<img src="runs/img/routed_top_900_r30.png" width="640" alt="Routed top level of the 900 MHz grade, run R30">
 
 Release
 -------
 
+**Release 1.2** (release 1.1 and a 900 MHz grade of both levels beside it)
+is **not signed off**. Its make (run R31, commit `27de4c3`) ran from an empty
+build folder. Release 1.1's seven database digests came out unchanged
+(`runs/release_1.1.md5`), and `itp_bank`, `itp_bank_b` and `itp_bank_900`
+passed sign-off under `--release`, with the own checks of revision A and of
+the grade; revision A's and B's tops, B's own checks and the hand-off were
+still running when this was written (`runs/r31_release_1_2_make.rst`). The grade's top failed sign-off on one
+check, `gatesim`: with two of its three random starts, every gate-level run
+stops 3 ns in on a bank's assertion, because the bank's reset guard arms on
+one of the arbitrary values that its `rst_n` takes at power-up before the
+real reset arrives (review row 44, `musette_itp_900:gatesim` in
+`signoff/pending`). Its fix changes frozen RTL and has not been made; every
+other check of the grade's top passed, timing, drc and lvs included.
+
+The grade builds release 1.1's RTL, outlines, pins, macro places and power
+grid again at 1.111 ns with revision B's rules and SLVT in repair (`make
+grade`, `flow/grade.mk`, configurations `itp_bank_900` and
+`musette_itp_900`). Its top closes with two ECO edits on release 1.1's
+clock trunk: the fetch ready register is clocked through a buffer of its
+own (R29), and both branch buffers of the bank trunk become `BUFx24`, their
+nets routed again from M5, with hold repaired to 3 ps (R30), which brings
+the bank clock feeds from 88.1 ps to 67.8 ps at SS against 80 ps. In R31,
+under `--release`, the grade's bank passed sign-off (setup +3.1 ps, hold
++10.3 ps, 27.3 mW on the workload at SS), and its top read setup +2.1 ps,
+hold +3.1 ps at FF, 227.0 mW with eight banks and a drop of 0.85% (VDD) and
+0.87% (VSS); every own check of the grade passed.
+
 **Release 1.1** is commit `21bdaf4` (run R25) and is **signed off**. One
-`make release` (`make signoff` with two jobs, eight threads a session, six
-sign-off jobs and `--release`) ran there from an empty build folder without
-a stop: SIGNOFF PASS under `--release` on `itp_bank`, `musette_itp`,
-`itp_bank_b` and `musette_itp_b`, every own check of both revisions and the
-hand-off passed, and every A database came out byte for byte as R19's (see
-`runs/r25_release_make.rst`). Later commits add the 900 MHz grade and
-change shared scripts and constraints so that the grade can set its own
-period and settings; with those unset they should give release 1.1's
-databases byte for byte, which `make signoff` checks against
-`runs/release_1.1.md5`, but no make at the new commits has run that check
-yet.
-
-What changed since release 1.0 (commit `4d28cb0`, run R19, not signed off,
-since its B ECO route moved the wires of 27 of the bank's 440 clock nets and
-7 of the top's 401): B's flow holds A's clock wires through the ECO stages
-and ends with a `cleared` stage, which routes again the signal nets in the
-markers that the router's check finds against clock wires, with those
-clock nets as regular wiring. In R24 and R25 one such route on each level
-left no marker against a clock net and moved none of the 440 and 401 clock
-wires. B's figures in `runs/signoff.csv` are the held flow's (R24). Every
-OpenROAD session records its peak memory in `build/memory.txt`, `make
-release` fixes the jobs and threads from them (R25 peaked at 25.0 GB of
-47), the flat timing check picks its reference register in shift mode among
-all registers, and `make clock-guard-bad` shows the cleared stage's
-clock-wire comparison failing on a moved segment and a moved via.
-
-**Release 1.2** (a 900 MHz grade of both levels beside release 1.1) is not
-made yet. The grade builds release 1.1's RTL, outlines, pins, macro places
-and power grid again at 1.111 ns with revision B's rules and SLVT in repair
-(`make grade`, `flow/grade.mk`, configurations `itp_bank_900` and
-`musette_itp_900`). Its bank passed sign-off with `--record` (R27: setup
-+3.1 ps, hold +10.3 ps). Its top met timing after extraction once the ECO gave
-the fetch ready register a clock buffer of its own (R29: +3.8 ps setup,
-+1.1 ps hold at FF); its top then passed sign-off with `--record` too (R29: 227.0 mW
-on the workload at SS, drop 0.85% and 0.87%). Every own check of the grade
-passes but the clock-net check, which the top misses at its bank clock
-feeds (88.1 ps against 80 ps, open in `signoff/pending`), so the grade is
-not signed off. A make of all six configurations from an
-empty folder has not run. Release 1.1's seven database digests, built again
-in R26 before any shared script changed, are in `runs/release_1.1.md5`, and
-`make signoff` checks them.
+`make release` ran there from an empty build folder without a stop:
+SIGNOFF PASS under `--release` on `itp_bank`, `musette_itp`, `itp_bank_b`
+and `musette_itp_b`, every own check of both revisions and the hand-off
+passed, and every A database came out byte for byte as R19's (see
+`runs/r25_release_make.rst`). Release 1.2's make checks release 1.1's seven
+database digests (`runs/release_1.1.md5`, B's recorded in R26 before any
+shared script changed) against its own build. Release 1.0 is commit
+`4d28cb0` (run R19), not signed off, since its B ECO route moved the wires
+of 27 of the bank's 440 clock nets and 7 of the top's 401; release 1.1's B
+flow holds A's clock wires through the ECO stages and ends with a `cleared`
+stage.
 
 A review of the grade found that nothing measured the specification's 80 ps
-on clock nets inside the tree. The new own check (`make clock-slew`) finds
+on clock nets inside the tree. The own check `make clock-slew` finds
 release 1.1's tops at 93.7 ps (A) and 93.5 ps (B) at the inputs of the bank
 clock buffers (R26). Release 1.1's databases stay as released, so both rows
 stand open in `signoff/pending`.
@@ -87,39 +84,50 @@ the specification's 1.5 mW per SRAM.
 
 | Target | Specification | Revision A | Revision B | 900 MHz grade (B rules) | Run | State |
 | --- | --- | --- | --- | --- | --- | --- |
-| Setup WNS, every mode | 0 ps or more | bank +7.5, top +10.3, flat +3.9 ps | R19: bank +7.7, top +11.3, flat +4.7 ps; R25: bank +8.3, top +10.8, flat +0.9 ps | bank +3.1 (R27), top +3.8 ps (R29), flat +5.7 ps (R29) | R19, R24, R25, own flat timing | met |
-| Hold WNS, slow and fast | 0 ps or more, 5 ps uncertainty (B 10 ps) | bank +10.0, top +3.5, flat +3.5 ps (FF) | R19: bank +5.1, top +1.4, flat +1.4 ps; R25: bank +4.9, top +1.2, flat +1.2 ps | bank +10.3 (R27), top +1.1 ps (R29), flat +7.2 ps (FF, 10 ps uncertainty) | R19, R24, R25, own flat timing | met |
-| Max transition | 160 ps (B 120 ps) signal, 80 ps clock | bank 154.7, top 155.1 ps; register clock pins at most 56.2 ps; tree: bank 60.8 ps, top 93.7 ps at the bank clock feeds (R26) | bank 120.0 ps, top within 120 ps; tree: top 93.5 ps (R26) | signal within 120 ps (R27, R29); clock: bank 60.2 ps, top 88.1 ps at the bank clock feeds (R29, open) | R19, R26, own clock-net check | signal met; clock not met at release 1.1's top feeds (open) |
-| Clock skew | 100 ps | flat 79.1 ps (SS), 42.5 ps (FF) over 29,356 registers | flat 77.7 ps, 41.5 ps | flat 78.3 ps (SS), 39.4 ps (FF) (R29) | R19, own flat timing | met |
+| Setup WNS, every mode | 0 ps or more | bank +7.5, top +10.3, flat +3.9 ps | R19: bank +7.7, top +11.3, flat +4.7 ps; R25: bank +8.3, top +10.8, flat +0.9 ps | bank +3.1, top +2.1 ps, flat +5.7 ps (R31) | R19, R24, R25, own flat timing | met |
+| Hold WNS, slow and fast | 0 ps or more, 5 ps uncertainty (B 10 ps) | bank +10.0, top +3.5, flat +3.5 ps (FF) | R19: bank +5.1, top +1.4, flat +1.4 ps; R25: bank +4.9, top +1.2, flat +1.2 ps | bank +10.3, top +3.1 ps, flat +6.0 ps (FF, 10 ps uncertainty; R31) | R19, R24, R25, own flat timing | met |
+| Max transition | 160 ps (B 120 ps) signal, 80 ps clock | bank 154.7, top 155.1 ps; register clock pins at most 56.2 ps; tree: bank 60.8 ps, top 93.7 ps at the bank clock feeds (R26) | bank 120.0 ps, top within 120 ps; tree: top 93.5 ps (R26) | signal within 120 ps (R27, R29); clock: bank 60.2 ps (R27), top 67.8 ps at the bank clock feeds (R30) | R19, R26, R30, own clock-net check | signal met; clock met in the grade, not met at release 1.1's top feeds (open) |
+| Clock skew | 100 ps | flat 79.1 ps (SS), 42.5 ps (FF) over 29,356 registers | flat 77.7 ps, 41.5 ps | flat 76.2 ps (SS), 35.2 ps (FF) (R31) | R19, own flat timing | met |
 | Port registers from their level's mean arrival | 50 ps | bank 15.0 ps, top 30.2 ps | as A | top +34.7 ps at SS, with `fe_req_ready` clocked late (R29) | R16 | met |
 | Static IR drop at SS | 0.5% bank, 1.5% top, 2% summed | bank 0.378% VDD, 0.413% VSS; top 0.814%, 0.833% | grid frozen, same | bank 0.354% (R27), top 0.85% VDD, 0.87% VSS (R29) | R15, R19 | met |
-| Power on the workload at SS | estimate | bank 26.19 mW, top 217.0 mW with eight banks | the same | bank 27.3 mW at 1.111 ns (R27), top 227.0 mW with eight banks (R29) | R19, R24 | recorded |
-| SLVT share, hold buffers | 32% at most; 8% of cell area at most | 0%; whole design 1.90% | 0%; 1.90% | SLVT 0.13% bank, 1.34% top, 0.25% whole design; hold buffers 2.60% (R29) | own cell-share check | met |
+| Power on the workload at SS | estimate | bank 26.19 mW, top 217.0 mW with eight banks | the same | bank 27.3 mW at 1.111 ns, top 227.0 mW with eight banks (R31) | R19, R24 | recorded |
+| SLVT share, hold buffers | 32% at most; 8% of cell area at most | 0%; whole design 1.90% | 0%; 1.90% | SLVT 0.13% bank, 1.34% top, 0.25% whole design; hold buffers 2.60% (R31) | own cell-share check | met |
 | Instances changed by the B ECO | 3% of each level | | R19: bank 0.47%, top 0.36%; R24: bank 0.447%, top 0.338% | R19, R24 | not an ECO | met |
 | Frozen clock tree (B) | as revision A | | cells, places, sinks as A; wires: R19 moved 27 of 440 and 7 of 401, R24 and R25 none | R19, R24, R25, own wiring check | its own tree | met in release 1.1 |
 | Lookup and training rate | 100% | 100% and 100% | same netlist function | 100% and 100% at 1.111 ns (R27 bench) | S2, R16 | met |
 | Cells, bank and top | about 19,000 and 14,000 | 19,190 and 13,036 at synthesis | same | same netlists at synthesis (R27) | R16 | bank 1% over |
 | Bank outline | 2:1, 52%, at most 9,230 um2 | 134.028 x 68.850 um (9,227.8 um2), 55.4% routed | frozen | release 1.1's, compared by the own floorplan check | R16 | met |
 | Die outline | about 3:1, channels at most 12 um, at most 113,250 um2 | 593.244 x 190.890 um (113,244 um2), channels 10.26 um | frozen | release 1.1's | R16 | met |
-| Keep-out, pins, orientation, chains | as the plan gives them | 42 items pass on both final databases | frozen | equal to release 1.1's on both levels (R29) | own floorplan check | met |
-| Scan | full scan, every chain shifts | 6 bank and 52 top chains flushed | the same on B's netlists | 6 bank and 52 top chains flushed (R29) | own scan shift check | met |
+| Keep-out, pins, orientation, chains | as the plan gives them | 42 items pass on both final databases | frozen | equal to release 1.1's on both levels (R31) | own floorplan check | met |
+| Scan | full scan, every chain shifts | 6 bank and 52 top chains flushed | the same on B's netlists | 6 bank and 52 top chains flushed (R31) | own scan shift check | met |
 | Four-state after reset | no control output unknown | none, `itp_ready` at cycle 130 | same RTL | same RTL | own four-state run | met |
 | B-rule exposure | under 2% of each level | bank 0.23%, top 0.18% | | own count on R16 | closed at B's rules | met |
 | Coverage | 90% lines and branches | 100% and 100% | same | same | R16 | met |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 at both levels | same | same | S4, S5 | met |
-| Sign-off | SIGNOFF PASS | bank and top PASS with `--release` | bank and top PASS with `--release` | bank PASS with `--record` (R27); top PASS with `--record` (R29); own clock-net check open | R19, R22, R25 | met |
+| Sign-off | SIGNOFF PASS | bank and top PASS with `--release` | bank and top PASS with `--release` | bank PASS with `--release` (R31); top FAIL on `gatesim` alone (R31: the bank's reset guards under random initial state, open); own checks pass | R19, R22, R25, R31 | met in release 1.1; not met in the grade |
 
 Known weaknesses
 ----------------
 
-- Release 1.1's tops and the grade's top miss the specification's 80 ps on
-  clock nets at the inputs of the bank clock buffers: 93.7 ps (A), 93.5 ps
-  (B, R26) and 88.1 ps (grade, R29), because one branch buffer drives four
-  of them over about 200 um of wire. Neither the timer nor sign-off held the
-  tree's pins to 80 ps, so the miss was found only by the grade's review. A
-  buffer for each column fixed it in R28, but the ECO's router then stopped
-  with DRT-1231 on a pin that the routing stage had routed, in every variant
-  tried, so the fix is not in the grade yet.
+- Release 1.1's tops miss the specification's 80 ps on clock nets at the
+  inputs of the bank clock buffers: 93.7 ps (A) and 93.5 ps (B, R26),
+  because one branch buffer (`BUFx12f`) drives four of them over about
+  230 um of wire. Neither the timer nor sign-off held the tree's pins to
+  80 ps, so the miss was found only by the grade's review. The grade's ECO
+  gives the branch buffers a `BUFx24` and routes their nets from M5
+  (67.8 ps, R30); a tree with a buffer for each column (R28) left a
+  database that the ECO's router could not route (DRT-1231).
+- A bank's `reset_seen` guards arm on the first low of its `rst_n`, which
+  comes through the top's reset synchronizer and `bank_rst_n` register,
+  none of them reset, so under random initial state a bank samples three
+  arbitrary values before the real reset. Sign-off's gate-level runs of the
+  grade's final top stop there with two of three seeds (R31); release 1.1's
+  tops and earlier grade tops passed the same seeds by the draw. The fix
+  changes frozen RTL (review row 44, open).
+- The grade's top closes by small margins at the ECO: sign-off's hold at
+  FF was -0.2 ps on `tr_target[10]` before the ECO repaired hold to 3 ps
+  (R30), because rerouting the bank branches moved the registers' mean
+  clock arrival, from which the port budgets count, by 1.3 ps.
 - The grade's fetch ready register is clocked through a buffer of its own
   (+16.8 ps with it, R29), because its input path meets the training and
   repair terms in the middle of the spine and stayed 3.4 ps short without it.
@@ -175,7 +183,7 @@ the `signoff` command's SDC helpers; the hand-off SDCs stand alone.
 | `make ci` | Model tests, vector check, four-state run, mutant proofs and the bad cases of each, the bench at both levels (with bank clock faults and `scan_en` raised), `signoff` lock, design, bench, coverage and mutants, both levels placed, `signoff --early`, the floorplan and scan check |
 | `make` | Revision A of both levels through GDS and views in `build/itp_bank/views/` and `build/musette_itp/views/` |
 | `make b`, `b-bank`, `b-top` | Revision B by ECO from A's final databases, clock tree held, ending with the `cleared` stage |
-| `make signoff` | Both revisions of both levels, `signoff` on the four configurations, the own checks of both revisions and the hand-off; verdicts in `build/verdicts/`. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`; `SIGNOFF_FLAGS=--release` applies the release bars and compares with it |
+| `make signoff` | Both revisions of both levels and the 900 MHz grade, `signoff` on the six configurations, the own checks of both revisions and of the grade, release 1.1's digests and the hand-off; verdicts in `build/verdicts/`. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`; `SIGNOFF_FLAGS=--release` applies the release bars and compares with it |
 | `make release` | `make signoff` with the release's settings: two jobs, eight threads a session, six sign-off jobs, `--release` (2 h 14 min in R25; run nothing beside it) |
 | `make grade`, `grade-bank`, `grade-top` | The 900 MHz grade in `build/itp_bank_900/` and `build/musette_itp_900/` (`make grade GOALS=...` for any target of the flow there); `make own-checks-900` runs its own checks, with the floorplan compared to release 1.1's |
 | `make clock-slew`, `clock-slew-b` | Transition at every clock-net pin of both levels at SS against 80 ps |

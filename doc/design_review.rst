@@ -419,7 +419,8 @@ by the review. Figures in the last column name their run.
      - Major
      - ``make release`` keeps two jobs of eight threads. The grade's top
        route peaked at 12.0 GB (R27) against A's 17.3 GB (R26).
-     - The release make of release 1.2, not yet run.
+     - R31: the release make of release 1.2 ran 3 h 58 min without a stop,
+       peak 29.2 GB of used memory.
    * - 37
      - Nothing holds the clock tree to the specification's 80 ps. The SDCs
        set it on the clock paths, but the timer holds tree pins to the design
@@ -438,8 +439,9 @@ by the review. Figures in the last column name their run.
        routed from M4 left 86.8 ps, from M5 67.8 ps (R30); the first of
        those from M5 missed hold at FF by 0.2 ps at ``tr_target[10]``, the
        third, with hold repaired to 3 ps, passed sign-off's timing checks
-       (setup +2.1 ps, hold +3.1 ps). Full sign-off: the release make
-       (R31).
+       (setup +2.1 ps, hold +3.1 ps). In the release make (R31) the same
+       database passed the clock-net check (67.8 ps) and every sign-off
+       check but ``gatesim`` (row 44).
    * - 38
      - The plan gave the bank's ``rp_id`` and ``id_newest`` a minimum input
        delay. The configuration's ``input_ns`` allows at most 0 ps, so
@@ -493,8 +495,8 @@ by the review. Figures in the last column name their run.
        values of ``rst_n`` before the real reset reaches it, and a low then
        a high arms the guard while arbitrary top registers drive a beat.
        Found by sign-off's gate-level runs with random initial state on the
-       grade's final top (R31): every test stopped at the third edge with
-       seeds 1 and 3. The function is unharmed, since the real reset follows
+       grade's final top (R31): every test stopped 3 ns in, within the
+       first three edges, with seeds 1 and 3. The function is unharmed, since the real reset follows
        one edge later and the walk then clears every SRAM row.
      - Major
      - Open. The guard should arm only once ``rst_n`` has been low for more

@@ -4,12 +4,10 @@ R31: release 1.2's make, six configurations from an empty folder
 R31 ran ``make release`` (``make signoff`` with ``-j2 NUM_THREADS=8
 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release``) at commit ``27de4c3`` in a fresh
 clone, with ``build/`` linked to an empty cache folder and the locked files
-copied in, from 04:31, without a restart or a target run by hand; it was
-still running when this record was written (07:50), with the verdicts
-below marked as not yet given. Nothing else ran on the machine beside it but a sampler of ``free``
+copied in, from 04:31 to 08:29 (3 h 58 min), without a stop, a restart or a
+target run by hand. Nothing else ran on the machine beside it but a sampler of ``free``
 every 30 s, the writing of records, and for 2 minutes a gate-level
-diagnostic on 3 cores (below). Its peak of used memory up to 07:50 was
-29.2 GB of 47.
+diagnostic on 3 cores (below). Its peak of used memory was 29.2 GB of 47.
 
 A first start at ``dcaf2ce`` stopped at once:
 
@@ -25,6 +23,14 @@ present. ``27de4c3`` gives the final stage's parasitics rules of their own,
 and a dry run of ``make release`` and of both grade builds from an empty
 folder then listed every stage.
 
+It ended:
+
+::
+
+    musette_itp_b: PASS, SIGNOFF PASS musette_itp_b: 32 passed; not applicable: antenna, faults
+    handoff: PASS, handoff: itp_bank_a itp_bank_b musette_itp_a musette_itp_b itp_bank_900 musette_itp_900 collected in build/handoff
+    signoff: failed or not run: musette_itp_900
+
 Verdicts
 --------
 
@@ -36,11 +42,11 @@ Verdicts
    * - ``itp_bank``
      - SIGNOFF PASS, 29 passed
    * - ``musette_itp``
-     - not yet given at 07:50 (sign-off running)
+     - SIGNOFF PASS, 31 passed
    * - ``itp_bank_b``
      - SIGNOFF PASS, 30 passed
    * - ``musette_itp_b``
-     - not yet given at 07:50
+     - SIGNOFF PASS, 32 passed (``record`` 21 of 21)
    * - ``itp_bank_900``
      - SIGNOFF PASS, 29 passed (``record`` 19 of 19, ``drc`` 558 s): setup
        +3.1 ps, hold +10.3 ps, 27.3 mW, as R27
@@ -49,11 +55,11 @@ Verdicts
        30 of 30, ``drc``, ``lvs``, ``routing``, ``ir`` and ``record`` 20 of 20
        passed
    * - ``own-checks``, ``own-checks-b``
-     - ``own-checks``: PASS; ``own-checks-b``: not yet given at 07:50
+     - PASS, every own check of both revisions
    * - ``own-checks-900``
      - PASS, every own check of the grade
    * - ``handoff``
-     - not yet given at 07:50
+     - PASS, all six levels and revisions collected in ``build/handoff``
    * - ``release-1.1``
      - PASS, all seven digests
 
@@ -151,6 +157,5 @@ Not run or open
 ---------------
 
 - Release 1.2 is not signed off: ``musette_itp_900`` failed ``gatesim``.
-- The make had run 3 h 19 min at 07:50 with revision B's top sign-off,
-  its own checks and the hand-off still to come, against about 3 to 3.5
-  hours expected.
+- The make took 3 h 58 min, against about 3 to 3.5 hours expected;
+  the grade's top sign-off gave its drc verdict 2,821 s after it started.

@@ -424,4 +424,4 @@ this table.
      - grade top +3.1 (FF)
      - 0
      - drc passed on the grade's levels
-     - release 1.1's seven digests unchanged; ``itp_bank``, ``itp_bank_b``, ``itp_bank_900`` SIGNOFF PASS under ``--release``; ``musette_itp_900`` FAIL on ``gatesim`` alone (reset guards under random initial state); own checks of A and of the grade pass
+     - 3 h 58 min, peak 29.2 GB; release 1.1's seven digests unchanged; five configurations SIGNOFF PASS under ``--release``; ``musette_itp_900`` FAIL on ``gatesim`` alone (reset guards under random initial state); every own check and the hand-off pass

@@ -19,11 +19,12 @@ Release
 
 **Release 1.2** (release 1.1 and a 900 MHz grade of both levels beside it)
 is **not signed off**. Its make (run R31, commit `27de4c3`) ran from an empty
-build folder. Release 1.1's seven database digests came out unchanged
-(`runs/release_1.1.md5`), and `itp_bank`, `itp_bank_b` and `itp_bank_900`
-passed sign-off under `--release`, with the own checks of revision A and of
-the grade; revision A's and B's tops, B's own checks and the hand-off were
-still running when this was written (`runs/r31_release_1_2_make.rst`). The grade's top failed sign-off on one
+build folder in 3 h 58 min without a stop (`runs/r31_release_1_2_make.rst`).
+Release 1.1's seven database digests came out unchanged
+(`runs/release_1.1.md5`); `itp_bank`, `musette_itp`, `itp_bank_b`,
+`musette_itp_b` and `itp_bank_900` passed sign-off under `--release`; every
+own check of both revisions and of the grade, and the hand-off of all six
+levels and revisions, passed. The grade's top failed sign-off on one
 check, `gatesim`: with two of its three random starts, every gate-level run
 stops 3 ns in on a bank's assertion, because the bank's reset guard arms on
 one of the arbitrary values that its `rst_n` takes at power-up before the
@@ -184,7 +185,7 @@ the `signoff` command's SDC helpers; the hand-off SDCs stand alone.
 | `make` | Revision A of both levels through GDS and views in `build/itp_bank/views/` and `build/musette_itp/views/` |
 | `make b`, `b-bank`, `b-top` | Revision B by ECO from A's final databases, clock tree held, ending with the `cleared` stage |
 | `make signoff` | Both revisions of both levels and the 900 MHz grade, `signoff` on the six configurations, the own checks of both revisions and of the grade, release 1.1's digests and the hand-off; verdicts in `build/verdicts/`. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`; `SIGNOFF_FLAGS=--release` applies the release bars and compares with it |
-| `make release` | `make signoff` with the release's settings: two jobs, eight threads a session, six sign-off jobs, `--release` (2 h 14 min in R25; run nothing beside it) |
+| `make release` | `make signoff` with the release's settings: two jobs, eight threads a session, six sign-off jobs, `--release` (2 h 14 min for release 1.1 in R25, 3 h 58 min with the grade in R31; run nothing beside it) |
 | `make grade`, `grade-bank`, `grade-top` | The 900 MHz grade in `build/itp_bank_900/` and `build/musette_itp_900/` (`make grade GOALS=...` for any target of the flow there); `make own-checks-900` runs its own checks, with the floorplan compared to release 1.1's |
 | `make clock-slew`, `clock-slew-b` | Transition at every clock-net pin of both levels at SS against 80 ps |
 | `make verdicts` | The verdicts on file, without running anything |

@@ -290,7 +290,7 @@ VERDICTS := $(BUILD)/verdicts
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_VERDICTS := itp_bank musette_itp itp_bank_b musette_itp_b itp_bank_900 musette_itp_900 own-checks \
-  own-checks-b own-checks-900 handoff release-1.1
+  own-checks-b own-checks-900 handoff
 .PHONY: signoff own-checks check-floorplan-final
 
 # Arguments: verdict, prerequisites, command.
@@ -312,12 +312,6 @@ $(eval $(call verdict,own-checks-b,$(TOP_B)/views/musette_itp.lef,$(MAKE) --no-p
 $(eval $(call verdict,own-checks-900,$(GRADE_TOP)/built $(TOP_HANDOFF)/musette_itp.lef,$(MAKE) --no-print-directory own-checks-900))
 $(eval $(call verdict,handoff,$(addprefix $(VERDICTS)/,itp_bank musette_itp itp_bank_b musette_itp_b itp_bank_900 musette_itp_900),\
   $(MAKE) --no-print-directory handoff))
-
-# Release 1.1's databases as built by run R26 from an empty build folder at
-# its release commit (A as in R19 and R25)
-RELEASE_1.1_DIGESTS := runs/release_1.1.md5
-$(eval $(call verdict,release-1.1,$(BANK_VIEWS)/itp_bank.lef $(TOP)/final.odb $(BANK_B)/final.odb $(TOP_B)/final.odb,\
-  md5sum -c $(RELEASE_1.1_DIGESTS)))
 
 signoff: $(addprefix $(VERDICTS)/,$(SIGNOFF_VERDICTS))
 	@$(MAKE) --no-print-directory verdicts
@@ -355,8 +349,8 @@ check-floorplan-final: $(BANK)/final.odb $(TOP)/final.odb
 # side, and the summary fails when any step failed or wrote nothing.
 comma := ,
 CI := $(BUILD)/ci
-CI_STEPS := model vectors four-state four-state-bad mutant-proofs mutant-proofs-bad mutant-bench-bad bench-scan-clock function-top \
-  function-bank flow early-bank early-top floorplan floorplan-bad
+CI_STEPS := model vectors four-state four-state-bad mutant-proofs mutant-proofs-bad mutant-bench-bad bench-scan-clock \
+  bench-random-start bench-random-start-bad function-top function-bank flow early-bank early-top floorplan floorplan-bad
 .PHONY: ci ci-steps $(addprefix ci-,$(CI_STEPS))
 
 ci:
@@ -398,6 +392,12 @@ ci-mutant-bench-bad:
 
 ci-bench-scan-clock:
 	@$(call ci_result,bench-scan-clock,$(MAKE) --no-print-directory bench-scan-clock)
+
+ci-bench-random-start:
+	@$(call ci_result,bench-random-start,$(MAKE) --no-print-directory bench-random-start)
+
+ci-bench-random-start-bad:
+	@$(call ci_result,bench-random-start-bad,$(MAKE) --no-print-directory bench-random-start-bad)
 
 ci-function-top:
 	@$(call ci_result,function-top,$(SIGNOFF) run signoff/musette_itp.toml -D bank_views=$(BANK)/abstract --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(BUILD)/signoff/ci-function-top)

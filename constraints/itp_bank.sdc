@@ -56,9 +56,12 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The SRAM has only a typical view, so its delays take 10% each way
+# The SRAM has only a typical view, so its delays take 10% each way and its
+# setup and hold checks grow by 10%
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_128x64]
 
 # Electrical
 set_max_transition 160 [current_design]

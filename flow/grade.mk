@@ -43,31 +43,10 @@ GRADE_BANK_COLUMN_BUFFERS :=
 # clock gets one BUFx2, about 23 ps at SS.
 GRADE_LATE_CLOCK_REGISTERS := fe_req_ready?_SDFF_PN0_
 
-# Each side's branch buffer of the bank trunk (a BUFx12f) drives four BUFx24
-# inputs over about 200 um of wire: in R29 the east branch's far bank feeds
-# read 88.1 ps at SS (the west's 75.7 ps) against the 80 ps clock limit.
-# The ECO gives both branch buffers a BUFx24, the same on each side so that
-# the banks' clocks stay balanced.
-GRADE_CLOCK_RESIZE := clk_banks_branch_west*:BUFx24_ASAP7_75t_R,clk_banks_branch_east*:BUFx24_ASAP7_75t_R
-# Routed again from M4 (R30's first try), the east branch's net crossed the
-# spine in 52 segments and 59 vias (17 and 25 before) and its far feeds read
-# 86.8 ps, so the clock nets that the ECO routes again start on M5, where the
-# long runs take M6.
-GRADE_ECO_CLOCK_MIN_LAYER := M5
-# With the branches routed again, the register trunk beside them lost some
-# coupling, the mean clock arrival that the port budgets count from came
-# 1.3 ps earlier at FF, and sign-off's shift mode missed hold by 0.2 ps from
-# tr_target[10] (R30's second try, where the ECO had read +0.2 ps). The
-# grade's ECO repairs hold to 3 ps.
-GRADE_ECO_HOLD_MARGIN := 3
-
 GRADE_VARS = BANK=$(GRADE_BANK) TOP=$(GRADE_TOP) \
   BANK_SDC=$(GRADE_BANK)/flow.sdc TOP_SDC=$(GRADE_TOP)/flow.sdc FINAL_TOP_SDC=$(GRADE_TOP)/flow.sdc \
   CLOCK_PERIOD_PS=$(GRADE_PERIOD_PS) FLOW_VT="$(GRADE_FLOW_VT)" BANK_CORE="$(GRADE_BANK_CORE)" SDC_ON_PARASITICS=1 \
   TOP_ROUTE_GATE_PS=$(GRADE_TOP_ROUTE_GATE_PS) TOP_LATE_CLOCK_REGISTERS='$(GRADE_LATE_CLOCK_REGISTERS)' \
-  TOP_CLOCK_RESIZE='$(GRADE_CLOCK_RESIZE)' \
-  TOP_ECO_CLOCK_MIN_LAYER=$(GRADE_ECO_CLOCK_MIN_LAYER) \
-  TOP_ECO_HOLD_MARGIN=$(GRADE_ECO_HOLD_MARGIN) \
   TOP_BANK_COLUMN_BUFFERS=$(GRADE_BANK_COLUMN_BUFFERS) CLOCK_SLEW_REVISION=900 \
   CHECKS=$(GRADE_CHECKS) SCAN_DIR=$(GRADE_CHECKS)/scan_shift \
   SCAN_BANK_NETLIST=$(GRADE_BANK)/final.v SCAN_TOP_NETLIST=$(GRADE_TOP)/final.v \

@@ -165,12 +165,23 @@ $(eval $(call top_stage,routed,$(TOP)/grt.odb $(TOP)/reports/grt_gate.txt $(TOP_
 TOP_LATE_CLOCK_REGISTERS ?=
 TOP_LATE_CLOCK_CELL ?= BUFx2_ASAP7_75t_R
 # Clock buffers that the ECO gives a larger cell, as pattern:cell, several
-# separated by commas
-TOP_CLOCK_RESIZE ?=
-# Lowest layer of the clock nets that the ECO routes again (M4 if empty)
-TOP_ECO_CLOCK_MIN_LAYER ?=
-# Hold margin of the ECO's repair in ps (0 if empty)
-TOP_ECO_HOLD_MARGIN ?=
+# separated by commas. Each side's branch buffer of the bank trunk (a
+# BUFx12f) drives four BUFx24 inputs over about 200 um of wire, and the far
+# bank feeds read 93.7 ps at SS in release 1.1 (R26) and 88.1 ps in the
+# grade (R29) against the 80 ps clock limit. Both branch buffers become a
+# BUFx24, the same on each side so that the banks' clocks stay balanced.
+TOP_CLOCK_RESIZE ?= clk_banks_branch_west*:BUFx24_ASAP7_75t_R,clk_banks_branch_east*:BUFx24_ASAP7_75t_R
+# Lowest layer of the clock nets that the ECO routes again. From M4 (R30's
+# first try) the east branch's net crossed the spine in 52 segments and 59
+# vias (17 and 25 before) and its far feeds read 86.8 ps, so they start on
+# M5, where the long runs take M6.
+TOP_ECO_CLOCK_MIN_LAYER ?= M5
+# Hold margin of the ECO's repair in ps. With the branches routed again the
+# register trunk beside them lost some coupling, the mean clock arrival that
+# the port budgets count from came 1.3 ps earlier at FF, and sign-off's shift
+# mode missed hold by 0.2 ps from tr_target[10] (R30's second try, where the
+# ECO had read +0.2 ps).
+TOP_ECO_HOLD_MARGIN ?= 3
 TOP_ECO_CLOCK = $(if $(TOP_LATE_CLOCK_REGISTERS),LATE_CLOCK_REGISTERS=$(TOP_LATE_CLOCK_REGISTERS) LATE_CLOCK_CELL=$(TOP_LATE_CLOCK_CELL))$(if $(TOP_CLOCK_RESIZE), CLOCK_RESIZE=$(TOP_CLOCK_RESIZE))$(if $(TOP_ECO_CLOCK_MIN_LAYER), CLOCK_MIN_LAYER=$(TOP_ECO_CLOCK_MIN_LAYER))$(if $(TOP_ECO_HOLD_MARGIN), ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN))
 $(eval $(call top_stage,eco,$(TOP)/routed.odb $(TOP_BANK_VIEWS),flow/eco.tcl,SLEW_MARGIN=$(TOP_SLEW_MARGIN) $(TOP_ECO_CLOCK),\
   IN_DB=$(TOP)/routed.odb $(TOP_BACK_ENV) SLEW_MARGIN=$(TOP_SLEW_MARGIN) $(TOP_ECO_CLOCK)))

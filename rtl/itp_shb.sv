@@ -157,13 +157,19 @@ module itp_shb
     end
   end
 
-  // Checks from the first reset on
-  // Simulation may start the registers in any state, and the checks wait for
-  // the reset to act.
+  // Checks once the reset has acted
+  // Simulation may start every register in any state, the unreset reset chain
+  // ahead of this module included (up to three flops into a bank), so a low
+  // on rst_n counts only once it has held for four edges.
+  logic [1:0] reset_low_edges = '0;
   logic reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_low_edges <= '0;
+    end else if (reset_low_edges == 2'd3) begin
       reset_seen <= 1'b1;
+    end else begin
+      reset_low_edges <= reset_low_edges + 2'd1;
     end
   end
 

@@ -92,3 +92,46 @@ bench-scan-clock: $(BENCH_DIR)/obj/Vmusette_itp_tb
 	if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/scan_clock.log; then \
 	  echo "bench-scan-clock: PASS, run $(BENCH_SCAN_RUN) with scan_en raised at its end"; \
 	else echo "bench-scan-clock: FAIL, $$(grep -m1 'BENCH FAIL' $(BENCH_DIR)/scan_clock.log)"; exit 1; fi
+
+# Random start on the RTL: every register, memory and unset variable takes a
+# random value at time 0, and the design's checks are live from time 0. The
+# unreset reset chain then feeds arbitrary values to the banks for three edges
+# before the bench's reset reaches them. Arguments: build folder, RTL folder.
+BENCH_RANDOM_RUN := same_branch
+BENCH_RANDOM_SEEDS := $(shell seq 1 40)
+define random_start
+	@rm -rf $(1)/obj; mkdir -p $(1)
+	$(BENCH_VERILATOR) $(BENCH_VFLAGS) --x-assign unique --x-initial unique -Mdir $(1)/obj \
+	  $(addprefix $(2)/,$(notdir $(BENCH_RTL))) $(BENCH_TB) > $(1)/build.log 2>&1 || { tail -30 $(1)/build.log; exit 1; }
+	@failed=0; for seed in $(BENCH_RANDOM_SEEDS); do \
+	  log=$(1)/seed$$seed.log; \
+	  $(1)/obj/Vmusette_itp_tb +verilator+rand+reset+2 +verilator+seed+$$seed \
+	    +test=$(BENCH_RANDOM_RUN) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  if [ "$$last" != "BENCH PASS" ] || grep -qE 'BENCH FAIL|Assertion failed|%Error' $$log; then \
+	    failed=$$((failed + 1)); \
+	    echo "seed $$seed FAIL, $$(grep -m1 -E 'BENCH FAIL|Assertion failed|%Error' $$log)"; fi; \
+	done; \
+	echo "$$failed of $(words $(BENCH_RANDOM_SEEDS)) random starts failed, run $(BENCH_RANDOM_RUN)" | tee $(1)/summary.txt; \
+	test $$failed -eq 0
+endef
+
+.PHONY: bench-random-start bench-random-start-bad
+bench-random-start:
+	$(call random_start,$(BENCH_DIR)/random_start,rtl)
+
+# The same runs with every module's checks armed at the first low of rst_n
+# must fail
+BENCH_RANDOM_BAD := $(BENCH_DIR)/random_start_bad
+bench-random-start-bad:
+	@rm -rf $(BENCH_RANDOM_BAD); mkdir -p $(BENCH_RANDOM_BAD)/rtl
+	cp $(BENCH_RTL) $(BENCH_RANDOM_BAD)/rtl/
+	sed -i -f tests/cases/random_start_first_low.sed $(BENCH_RANDOM_BAD)/rtl/*.sv
+	test $$(grep -l "reset_low_edges == 2'd0" $(BENCH_RANDOM_BAD)/rtl/*.sv | wc -l) -eq 6
+	! $(MAKE) --no-print-directory bench-random-start-run DIR=$(BENCH_RANDOM_BAD)/run RTL=$(BENCH_RANDOM_BAD)/rtl
+	grep -qE '^[1-9][0-9]* of [0-9]+ random starts failed' $(BENCH_RANDOM_BAD)/run/summary.txt
+	@echo "bench-random-start-bad: checks armed at the first low fire under random starts"
+
+.PHONY: bench-random-start-run
+bench-random-start-run:
+	$(call random_start,$(DIR),$(RTL))

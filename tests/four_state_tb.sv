@@ -57,9 +57,16 @@ module four_state_tb;
 
   musette_itp dut (.*);
 
-  // Clocks
-  always #(CLK_PERIOD / 2.0) clk = ~clk;
-  always #(CLK_PERIOD) axi_clk = ~axi_clk;
+  // Clocks: axi_clk rises with every second rise of clk
+  initial begin
+    forever begin
+      #(CLK_PERIOD / 2.0);
+      clk = 1'b1;
+      axi_clk = ~axi_clk;
+      #(CLK_PERIOD / 2.0);
+      clk = 1'b0;
+    end
+  end
 
   // Outputs that steer the core and the AXI master
   function automatic logic [15:0] control_outputs();

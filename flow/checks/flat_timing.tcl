@@ -60,12 +60,14 @@ foreach gate $gates {
 
 # Constraints
 # The top's SDC derates no SRAM, since the top holds none. The banks' SRAMs
-# have only a typical view, so they take 10% each way here, as in the bank's
-# own SDC.
+# have only a typical view, so here, as in the bank's own SDC, their delays
+# take 10% each way and their setup and hold checks grow by 10%.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_128x64]
 foreach gate $gates {
   set test_enable [get_pins [get_full_name $gate]/SE]
   if {[sta::pin_sim_logic_value $test_enable] ne "0"} {

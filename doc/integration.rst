@@ -288,8 +288,8 @@ asynchronous and active low, and each goes into a two-flop synchronizer of
 its own clock (interface specification, section Reset and initialization).
 The flops behind the synchronizers are reset synchronously, because the
 ASAP7 scan flops have no asynchronous reset. So the clocks must run while a
-reset is low, and a reset must stay low for at least one period of
-its clock so that it is sampled.
+reset is low. ``rst_n`` must be sampled low at one ``clk`` edge at least,
+and ``axi_rst_n`` at two ``axi_clk`` edges at least.
 
 The two resets need no order. A core reset leaves the AXI domain running,
 and an AXI reset leaves the predictor and the registers as they are. The

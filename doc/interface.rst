@@ -16,8 +16,9 @@ Every port is sampled and driven on the rising edge of ``clk``, except the
 AXI4-Lite ports, which use ``axi_clk``. ``axi_clk`` runs at half the rate of
 ``clk`` and its rising edges coincide with every second rising edge of ``clk``.
 We number the rising edges of ``clk``. A transfer on a valid/ready interface
-happens at an edge at which both are high. A beat on a valid-only interface
-(training, repair, privilege) happens at an edge at which its valid is high and
+happens at an edge at which both are high. A lookup request that is not taken
+may change or be withdrawn. A beat on a valid-only interface (training,
+repair, privilege) happens at an edge at which its valid is high and
 ``itp_ready`` is high. Beats at edges where ``itp_ready`` is low are ignored.
 
 Every output is driven from a register. All outputs hold their reset value while
@@ -225,7 +226,7 @@ A lookup transferred at edge *n* is answered at edge *n* + 6: ``fe_rsp_valid``
 is high in the cycle that starts at edge *n* + 6, with ``fe_rsp_id`` equal to
 the lookup's ``fe_req_id``. Responses come in request order, one per cycle at
 most, and have no backpressure. A lookup gets no response only when a repair
-cancels it (see Repair).
+cancels it (see Repair) or a core reset comes before its response.
 
 ``fe_req_ready`` is high in the cycle that starts at edge *e* exactly when
 ``itp_ready`` is high in that cycle and fewer than 63 IDs are unretired after
@@ -467,7 +468,8 @@ own records and the second one wins.
 
 The training of a lookup must come after its response (``tr_valid`` at an edge
 after the response cycle), and ``tr_id`` must lie between the newest retired ID
-and the newest accepted ID. Fetch sends no training for a cancelled lookup.
+and the newest accepted ID, both included. Fetch sends no training for a
+cancelled lookup.
 
 Repair
 ^^^^^^
@@ -526,7 +528,8 @@ restore. So the first eight lookups after a raise are held and the ninth reads
 a path history filled at the new level. Held lookups are answered as misses
 and count in ``HELD``. A lookup is also answered as a miss, as if held, when
 ``CTRL.PRED_EN`` is 0 in its cycle 0 (the cycle that starts at its transfer
-edge). Such a lookup does not count in ``HELD`` or in *C*.
+edge). Such a lookup does not count in ``HELD`` or in *C*. A lookup that *H*
+holds counts in ``HELD`` and *C* whatever ``PRED_EN`` is.
 
 The hold follows the reference document on re-enabling a prediction table
 after an execution state switch: the tagged table is held out until as many
@@ -596,8 +599,8 @@ Core domain (``rst_n``)
   address or data while the core domain is in reset: ``s_axi_awready``,
   ``s_axi_wready`` and ``s_axi_arready`` are low in every ``axi_clk`` cycle
   that starts at a ``clk`` edge from *j* + 2 to *k* + 1. A transfer already
-  taken completes with ``OKAY``. A read returns the register's value at that
-  time, and a write whose register change falls on an edge at which the core
+  taken completes as usual, with ``SLVERR`` for an address with no register.
+  A read returns the register's value at that time, and a write whose register change falls on an edge at which the core
   domain takes its reset is lost.
 
 AXI domain (``axi_rst_n``)
@@ -609,6 +612,7 @@ AXI domain (``axi_rst_n``)
   can first be high in the cycle that starts at edge *k* + 2.
 - An AXI reset alone leaves the predictor and every register's content
   unchanged, because the registers live in the core domain.
+- ``axi_rst_n`` must be sampled low at two ``axi_clk`` edges at least.
 
 AXI4-Lite slave
 ---------------
@@ -874,7 +878,8 @@ top's synchronized reset, delayed by one register.
    * - ``rs_valid``, ``rs_id``, ``rs_hit``, ``rs_target``, ``rs_conf``
      - out
      - 1, 6, 1, 46, 2
-     - Response in B5, zero when ``rs_valid`` is 0
+     - Response in B5, zero when ``rs_valid`` is 0. ``rs_valid`` is 0 for a
+       lookup that a repair cancels.
    * - ``rs_bypass``, ``rs_nospace``
      - out
      - 1, 1
@@ -882,4 +887,6 @@ top's synchronized reset, delayed by one register.
    * - ``init_done``
      - out
      - 1
-     - The bank has finished its initialization walk
+     - The bank has finished its initialization walk. First high in the cycle
+       that starts 127 edges after the first edge at which ``rst_n`` is
+       sampled high (the top's edge *k* + 130).

@@ -33,12 +33,25 @@ $(TOP_B)/flow.sdc: $(TOP_SDC) $(TOP_B_SDC)
 # Arguments: level folder, stage name, input database and other built inputs,
 # script, settings, the environment given to the script, and sources read
 # beside the script.
+# The router can stop with DRT-1231 on a pin of a net that the ECO left
+# alone (u_shb's entry[74] scan enable in the bank's route, run R32), since
+# that net's wire from A ends on an access point that the held clock wiring
+# now bars. The stage then runs again with the pin listed in
+# the stage's .access_pins file, and that net is routed anew.
+B_ACCESS_ROUNDS := 4
 define b_stage
 $(eval $(call inputs_rule,$(1)/$(2).inputs,$(3) $(1)/flow.sdc,$(4) $(PLATFORM_SCRIPT) $(7),$(FLOW_VT) $(5)))
 $(1)/$(2).odb: $(1)/$(2).inputs
-	$(FLOW_ENV) $(6) SDC_FILE=$(1)/flow.sdc REPORT_DIR=$(1)/reports OUT_DB=$$@ \
-	  $$(run_openroad) $(4) > $(1)/$(2).log 2>&1 \
-	  || { grep -E "ERROR|Error" $(1)/$(2).log | head -20; exit 1; }
+	@rm -f $(1)/$(2).access_pins
+	@for round in $$(shell seq $(B_ACCESS_ROUNDS)); do \
+	  $(FLOW_ENV) $(6) SDC_FILE=$(1)/flow.sdc REPORT_DIR=$(1)/reports OUT_DB=$$@ \
+	    ROUTE_CLEAR_PINS=$(1)/$(2).access_pins $$(run_openroad) $(4) > $(1)/$(2).log 2>&1 && exit 0; \
+	  pins=$$$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$$$/\1/p' $(1)/$(2).log); \
+	  if [ -z "$$$$pins" ]; then grep -E "ERROR|Error" $(1)/$(2).log | head -20; exit 1; fi; \
+	  echo "$$$$pins" >> $(1)/$(2).access_pins; \
+	  echo "$$@: DRT-1231 on $$$$pins, round $$$$round, routed again with that net's wire taken out"; \
+	done; \
+	echo "$$@: DRT-1231 in each of $(B_ACCESS_ROUNDS) rounds"; exit 1
 endef
 
 # Repair on A's extracted parasitics, then detailed route, antennas and fill

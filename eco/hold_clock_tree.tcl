@@ -215,9 +215,43 @@ proc release_clock_wires {} {
   set held_clock_wires {}
 }
 
+# Wires taken out before the first route of the stage, for each pin in the
+# file ROUTE_CLEAR_PINS (one inst/pin a line), after the router stopped with
+# DRT-1231 on that pin
+set access_pins_cleared 0
+proc clear_access_pins {block} {
+  global access_pins_cleared
+  if {$access_pins_cleared || ![info exists ::env(ROUTE_CLEAR_PINS)] || ![file exists $::env(ROUTE_CLEAR_PINS)]} {
+    return
+  }
+  set access_pins_cleared 1
+  set pin_file [open $::env(ROUTE_CLEAR_PINS)]
+  while {[gets $pin_file line] >= 0} {
+    set split [string last / $line]
+    set inst [$block findInst [string range $line 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "hold_clock_tree: no instance for $line"
+    }
+    set iterm [$inst findITerm [string range $line [expr {$split + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "hold_clock_tree: no connected pin $line"
+    }
+    set net [$iterm getNet]
+    if {[$net getSigType] eq "CLOCK"} {
+      error "hold_clock_tree: $line is on clock net [$net getName], whose wires are held"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "hold_clock_tree: wire of [$net getName] taken out for $line"
+  }
+  close $pin_file
+}
+
 # Commands of the stage script that follows
 rename detailed_route route_with_clock_wires
 proc detailed_route {args} {
+  clear_access_pins [ord::get_db_block]
   hold_clock_wires
   route_with_clock_wires {*}$args
   release_clock_wires

@@ -708,8 +708,9 @@ What rests on estimates
 -----------------------
 
 - The kit's SRAM (``fakeram7_128x64``) has only a typical timing view, which
-  every corner uses with a derate of 10% each way. Paths through the 40 SRAMs
-  are estimates at SS and FF.
+  every corner uses with a derate of 10% each way on its delays and of 10%
+  more on its setup and hold checks. Paths through the 40 SRAMs are
+  estimates at SS and FF.
 - SRAM power is the typical view's figure plus the specification's 1.5 mW per
   SRAM, which sign-off adds to each instance. The power and IR figures rest
   on it, and on switching activity from a zero-delay workload run, which

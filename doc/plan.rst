@@ -73,8 +73,8 @@ Stage budgets
 
 The period is 1,176 ps. Less 35 ps of setup uncertainty, 1,141 ps remain, and
 with the 5% late derate about 1,085 ps of nominal delay. The SRAM has only a
-typical view, so sign-off derates it by 10%: its 218 ps access counts as
-240 ps. The table gives the first estimate of each stage's critical path at
+typical view, so the constraints derate it by 10%: its 218 ps access counts as
+240 ps, and its 50 ps setup and hold checks as 55 ps. The table gives the first estimate of each stage's critical path at
 the slow corner.
 
 .. list-table::
@@ -666,6 +666,11 @@ Bank spine port delays (``spine_top_budget``)      660 ps    700 ps in release 1
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``5ee56f8``, after the first whole sign-off run
+The RTL was frozen at commit ``5ee56f8``, after the first whole sign-off run
 of the bank. From then on a change of the RTL needs a reason from a report, a
-review finding or a failing test, and its commit gives that reason.
+review finding or a failing test, and its commit gives that reason. One such
+change followed, at ``0cb476a``: the assertions' reset guards in six modules
+arm only after four low edges of ``rst_n`` (design review, row 44). Synthesis
+ignores assertions, so the change leaves the function of every netlist as it
+was, but the netlists were built again and every level was laid out and
+signed off again (run R32).

@@ -15,7 +15,10 @@ B_SLEW_MARGIN := 10
 B_SETUP_MARGIN := 0
 B_HOLD_MARGIN := 1
 B_LIMIT_PCT := 3
-B_CLEAR_ROUNDS := 3
+# Routes that clear markers against held clock wires. The bank of run R32
+# left 21, 1, 8 and 1 such markers after the eco stage and its first three
+# routes.
+B_CLEAR_ROUNDS := 8
 B_REPAIR_SETTINGS := SLEW_MARGIN=$(B_SLEW_MARGIN) SETUP_MARGIN=$(B_SETUP_MARGIN) \
   HOLD_MARGIN=$(B_HOLD_MARGIN) LIMIT_PCT=$(B_LIMIT_PCT)
 

@@ -98,7 +98,10 @@ $(BANK)/$(1).odb: $(BANK)/$(1).inputs
 	  || { grep -E "ERROR|Error" $(BANK)/$(1).log | head -20; exit 1; }
 endef
 
-BANK_CORE ?=
+# The bank's core is frozen at release 1.1's, which the outline and the top's
+# die follow. Sized from the synthesized area at UTILIZATION, it shrank to
+# 133.704 um wide with the netlists of 0cb476a and took the die with it (R32).
+BANK_CORE ?= 134.028 67.230
 FLOORPLAN_SETTINGS := UTILIZATION=$(UTILIZATION) HISTORY_SRAM=$(HISTORY_SRAM) WAY_SRAMS=$(WAY_SRAMS)$(if $(BANK_CORE), BANK_CORE=$(BANK_CORE))
 $(eval $(call bank_stage,floorplan,$(BANK)/synth.v,flow/floorplan.tcl,$(FLOORPLAN_SETTINGS),\
   SYNTH_NETLIST=$(BANK)/synth.v UTILIZATION=$(UTILIZATION) HISTORY_SRAM="$(HISTORY_SRAM)" WAY_SRAMS="$(WAY_SRAMS)" \

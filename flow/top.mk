@@ -162,7 +162,10 @@ TOP_BACK_ENV = $(TOP_CORNER_ENV) SDC_FILE=$(TOP_SDC) REPORT_DIR=$(TOP)/reports T
 $(eval $(call top_stage,routed,$(TOP)/grt.odb $(TOP)/reports/grt_gate.txt $(TOP_BANK_VIEWS),flow/detail_route.tcl,,\
   IN_DB=$(TOP)/grt.odb $(TOP_BACK_ENV)))
 # Registers whose clock pin the ECO gives a buffer of its own, and its cell
-TOP_LATE_CLOCK_REGISTERS ?=
+# The fetch ready register's input path from tr_id and the training and
+# repair terms missed setup by 7.6 ps at sign-off in R32's first top, as in
+# the grade (R27), where its clock through one BUFx2 gave +16.8 ps (R29).
+TOP_LATE_CLOCK_REGISTERS ?= fe_req_ready?_SDFF_PN0_
 TOP_LATE_CLOCK_CELL ?= BUFx2_ASAP7_75t_R
 # Clock buffers that the ECO gives a larger cell, as pattern:cell, several
 # separated by commas. Each side's branch buffer of the bank trunk (a

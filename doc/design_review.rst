@@ -488,24 +488,44 @@ by the review. Figures in the last column name their run.
      - 3.15 mV in a bank and 9.45 mV at the top.
      - Plan, Power grid and IR drop.
    * - 44
-     - A bank's ``reset_seen`` guards (``itp_bank``, ``itp_bank_arbiter``)
-       arm on the first low of the bank's ``rst_n`` at a clock edge. The
-       top's reset synchronizer and its ``bank_rst_n`` register have no
-       reset of their own, so after power-up a bank samples three arbitrary
-       values of ``rst_n`` before the real reset reaches it, and a low then
-       a high arms the guard while arbitrary top registers drive a beat.
-       Found by sign-off's gate-level runs with random initial state on the
-       grade's final top (R31): every test stopped 3 ns in, within the
-       first three edges, with seeds 1 and 3. The function is unharmed, since the real reset follows
-       one edge later and the walk then clears every SRAM row.
+     - The ``reset_seen`` guards of the RTL's assertions (``itp_bank``,
+       ``itp_bank_arbiter``, ``itp_shb``, ``itp_update_queue``,
+       ``itp_privilege_hold``, ``itp_result_merge``) armed on the first low
+       of ``rst_n`` at a clock edge. The top's reset synchronizer and its
+       ``bank_rst_n`` register have no reset of their own, so after power-up
+       a bank samples three arbitrary values of ``rst_n`` before the real
+       reset reaches it, and a low then a high armed the guard while
+       arbitrary top registers drove a beat. Found by sign-off's gate-level
+       runs with random initial state on the grade's final top (R31): every
+       test stopped 3 ns in with seeds 1 and 3. The function is unharmed,
+       since the real reset follows and the walk then clears every SRAM row.
      - Major
-     - Open. The guard should arm only once ``rst_n`` has been low for more
-       edges than that window; the change is to frozen RTL and needs a patch
-       that the grade's make applies to a copy, with the locked bench and
-       the mutants run on it. Release 1.1's tops and R29's grade top passed
-       the same seeds because their netlists draw other initial values, so
-       the weakness stands in every build.
-     - ``signoff/pending`` row ``musette_itp_900:gatesim`` (R31). By hand,
-       the gate-level bench built again from sign-off's files with the four
-       bank modules' guards arming after four low edges passed seeds 1 to 3
-       of four tests and four seeds of the other eight (R31, a diagnostic).
+     - Each guard arms only after ``rst_n`` has been low at four
+       consecutive edges, one more than the longest unreset chain ahead of
+       a module (``0cb476a``). The checks therefore stay off after a reset
+       of fewer than four cycles at a bank.
+     - ``make bench-random-start`` (in CI): the RTL bench's ``same_branch``
+       run from 40 random initial states with the assertions live from time
+       0 failed 8 of 40 before the change and passes all 40 after it;
+       ``make bench-random-start-bad`` puts the first-low guard back and must
+       fail. Sign-off's ``gatesim`` of the grade's rebuilt top passed 24 of
+       24 (R32).
+   * - 45
+     - The SRAM's typical-only view was derated on its delays only
+       (``set_timing_derate -cell_delay``), which leaves its 50 ps setup and
+       hold checks at their typical value at SS and FF.
+     - Major
+     - The bank's SDC and the flat timing check also derate the SRAM's
+       checks by 10% (``-cell_check``, late for setup, early for hold). In
+       OpenSTA with the kit's view a flop into ``addr_in[0]`` then has a
+       required time of 1,121 ps instead of 1,126 ps, and a hold check of
+       55 ps instead of 50 ps.
+     - Every level and revision laid out again and timed at sign-off (R32).
+   * - 46
+     - The four-state run clocked ``axi_clk`` on the falling edges of
+       ``clk``, so every transfer between the domains ran half a ``clk``
+       cycle off the block's one phase.
+     - Minor
+     - ``axi_clk`` rises with every second rising edge of ``clk``.
+     - ``make four-state`` passes (``itp_ready`` at cycle 130) and
+       ``make four-state-bad`` still finds the lost reset.

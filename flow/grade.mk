@@ -43,19 +43,10 @@ GRADE_BANK_COLUMN_BUFFERS :=
 # clock gets one BUFx2, about 23 ps at SS.
 GRADE_LATE_CLOCK_REGISTERS := fe_req_ready?_SDFF_PN0_
 
-# Two leaf nets of the register tree reach port registers far along the
-# edges from their BUFx12f (one 92 um across to fe_rsp_target[13], one 50 to
-# 70 um down to train_target), and their far clock pins read 103.3 and
-# 91.2 ps at SS and 95.0 ps at TT in R32's first grade top, against 80 ps
-# and sign-off's 60 ps at TT. The ECO gives both drivers a BUFx24 and routes
-# their nets again from M5, as it does the bank-trunk branches.
-GRADE_LEAF_RESIZE := clkbuf_3_3__f_clk_tap_0_*:BUFx24_ASAP7_75t_R,clkbuf_4_10__f_clk_tap_1_*:BUFx24_ASAP7_75t_R
-
 GRADE_VARS = BANK=$(GRADE_BANK) TOP=$(GRADE_TOP) \
   BANK_SDC=$(GRADE_BANK)/flow.sdc TOP_SDC=$(GRADE_TOP)/flow.sdc FINAL_TOP_SDC=$(GRADE_TOP)/flow.sdc \
   CLOCK_PERIOD_PS=$(GRADE_PERIOD_PS) FLOW_VT="$(GRADE_FLOW_VT)" BANK_CORE="$(GRADE_BANK_CORE)" SDC_ON_PARASITICS=1 \
   TOP_ROUTE_GATE_PS=$(GRADE_TOP_ROUTE_GATE_PS) TOP_LATE_CLOCK_REGISTERS='$(GRADE_LATE_CLOCK_REGISTERS)' \
-  TOP_CLOCK_RESIZE='$(TOP_CLOCK_RESIZE),$(GRADE_LEAF_RESIZE)' \
   TOP_BANK_COLUMN_BUFFERS=$(GRADE_BANK_COLUMN_BUFFERS) CLOCK_SLEW_REVISION=900 \
   CHECKS=$(GRADE_CHECKS) SCAN_DIR=$(GRADE_CHECKS)/scan_shift \
   SCAN_BANK_NETLIST=$(GRADE_BANK)/final.v SCAN_TOP_NETLIST=$(GRADE_TOP)/final.v \

@@ -441,7 +441,10 @@ by the review. Figures in the last column name their run.
        third, with hold repaired to 3 ps, passed sign-off's timing checks
        (setup +2.1 ps, hold +3.1 ps). In the release make (R31) the same
        database passed the clock-net check (67.8 ps) and every sign-off
-       check but ``gatesim`` (row 44).
+       check but ``gatesim`` (row 44). From ``0cb476a`` every top's ECO
+       sizes the branch buffers so; R32's A top read 75.9 ps at the bank
+       feeds, but one leaf net of its register tree 82.4 ps, and the
+       grade's rebuilt top two leaf nets up to 103.3 ps (open).
    * - 38
      - The plan gave the bank's ``rp_id`` and ``id_newest`` a minimum input
        delay. The configuration's ``input_ns`` allows at most 0 ps, so

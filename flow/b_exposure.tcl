@@ -44,11 +44,14 @@ set handle [open $scratch]
 foreach line [split [read $handle] "\n"] {
   if {![regexp {^(\S+)\s+120\.00\s+[0-9.]+\s+-[0-9.]+} $line -> name]} continue
   set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    # A port's net carries the port's name
+    set net [get_nets -quiet $name]
+  } else {
+    error "b_exposure: no pin $name"
   }
-  if {$pin eq ""} { error "b_exposure: no pin $name" }
-  set net [get_nets -quiet -of_objects $pin]
   if {$net eq ""} { error "b_exposure: $name has no net" }
   dict set slow_nets [get_full_name $net] $net
 }

@@ -425,3 +425,12 @@ this table.
      - 0
      - drc passed on the grade's levels
      - 3 h 58 min, peak 29.2 GB; release 1.1's seven digests unchanged; five configurations SIGNOFF PASS under ``--release``; ``musette_itp_900`` FAIL on ``gatesim`` alone (reset guards under random initial state); every own check and the hand-off pass
+   * - R32
+     - every level and revision
+     - rebuild at ``0cb476a`` (mended reset guards, SRAM checks derated, four-state clock phase) from an empty folder with ``--record``, five stops fixed on the way; record ``runs/r32_rebuild_guards_derate.rst``
+     - bank +13.3, grade bank +9.5
+     - 0
+     - bank +11.6, grade bank +9.7 (FF)
+     - 0
+     - drc passed on the grade's top
+     - ``itp_bank`` and ``itp_bank_900`` SIGNOFF PASS; ``musette_itp_900`` FAIL on ``clocks`` (leaf nets, 95.0 ps at TT), ``gatesim`` 24 of 24; ``musette_itp`` FAIL on ``clocks`` (71.3 ps at TT), ``lvs`` and ``routing`` (one M6 short left by the ECO), drc unfinished; B not built (cleared stage moved a held clock wire)

@@ -4,35 +4,35 @@ itp_bank,bench_lookup_rate_pct,100
 itp_bank,bench_train_rate_pct,100
 itp_bank,bench_window_end_ns,2148
 itp_bank,bench_window_start_ns,266
-itp_bank,cell_area_um2,3138.11
+itp_bank,cell_area_um2,3083.84
 itp_bank,core_area_um2,9010.7
 itp_bank,die_area_um2,9227.83
 itp_bank,excepted_endpoints,0
 itp_bank,exceptions,2
-itp_bank,hold_slack_ns,0.009994
+itp_bank,hold_slack_ns,0.011604
 itp_bank,period_ns,1.176
-itp_bank,power_mw,26.1886
-itp_bank,setup_slack_ns,0.007546
-itp_bank,synth_cells,19190
+itp_bank,power_mw,26.1272
+itp_bank,setup_slack_ns,0.013273
+itp_bank,synth_cells,19053
 itp_bank,timed_endpoints,14306
-itp_bank,wire_length_um,153913
+itp_bank,wire_length_um,142432
 itp_bank_900,bench_cycles,1932
 itp_bank_900,bench_lookup_rate_pct,100
 itp_bank_900,bench_train_rate_pct,100
 itp_bank_900,bench_window_end_ns,2031
 itp_bank_900,bench_window_start_ns,252
-itp_bank_900,cell_area_um2,3169.56
+itp_bank_900,cell_area_um2,3202.98
 itp_bank_900,core_area_um2,9010.7
 itp_bank_900,die_area_um2,9227.83
 itp_bank_900,excepted_endpoints,0
 itp_bank_900,exceptions,2
-itp_bank_900,hold_slack_ns,0.010325
+itp_bank_900,hold_slack_ns,0.009665
 itp_bank_900,period_ns,1.111
-itp_bank_900,power_mw,27.3369
-itp_bank_900,setup_slack_ns,0.003108
-itp_bank_900,synth_cells,19190
+itp_bank_900,power_mw,27.3498
+itp_bank_900,setup_slack_ns,0.00947
+itp_bank_900,synth_cells,19053
 itp_bank_900,timed_endpoints,14306
-itp_bank_900,wire_length_um,149579
+itp_bank_900,wire_length_um,148798
 itp_bank_b,bench_cycles,1932
 itp_bank_b,bench_lookup_rate_pct,100
 itp_bank_b,bench_train_rate_pct,100

@@ -17,6 +17,25 @@ reached from the routed revision A by ECO.
 Release
 -------
 
+**This commit is not signed off.** Since `0cb476a` the RTL's assertion
+guards arm only once `rst_n` has held low for four edges, the SRAM's setup
+and hold checks take the 10% derate that its delays take, and the
+four-state run clocks `axi_clk` on the rising edges of `clk`. Every level
+was built again from an empty folder in run R32
+(`runs/r32_rebuild_guards_derate.rst`), which stopped five times on faults
+of the flow that were then fixed. At landing:
+
+| Configuration | R32 result |
+| --- | --- |
+| `itp_bank` | SIGNOFF PASS (`--record`): setup +13.3 ps, hold +11.6 ps (FF), 26.13 mW, drop 0.433%, release 1.1's outline |
+| `itp_bank_900` | SIGNOFF PASS (`--record`): setup +9.5 ps, hold +9.7 ps (FF), 27.35 mW, drop 0.462% |
+| `musette_itp` | SIGNOFF FAIL (`drc` still running at landing): `clocks` (71.3 ps at TT on `lookup_id[0]`'s clock pin against 60 ps), `lvs` and `routing` (one M6 short of `net10007` to `u_bank2`'s VDD pin at (282.47, 64.78) um, which the ECO's route left among its 2 violations); `slack` 30 of 30, `gatesim` 24 of 24 and 22 more checks passed. Own checks pass (flat setup +7.6 ps, hold +4.3 ps at FF, B-rule exposure 0.13%) but the clock-net check, open at 82.4 ps on one leaf net; the bank clock feeds read 75.9 ps (93.7 ps in release 1.1) |
+| `musette_itp_900` | SIGNOFF FAIL on `clocks`: two leaf nets of the register tree reach far port registers, 95.0 ps at TT on `fe_rsp_target[13]`'s clock pin against sign-off's 60 ps (103.3 ps at SS against 80 ps); every other check passed, `gatesim` 24 of 24 with the mended guards, `drc` not finished. A second build with those leaf drivers at `BUFx24` read 92.2 ps and missed hold by 4.4 ps, and was taken back |
+| `itp_bank_b`, `musette_itp_b` | not built: the B bank's `cleared` stage stopped because its route moved the wires of one held clock net (`clknet_0_g_way[0].u_way_sram.clk`) |
+
+Release 1.1 and release 1.2's grade stay at their commits, below; a make
+of this commit gives other databases, since the bank's SDC changed.
+
 **Release 1.2** (release 1.1 and a 900 MHz grade of both levels beside it)
 is **not signed off**. Its make (run R31, commit `27de4c3`) ran from an empty
 build folder in 3 h 58 min without a stop (`runs/r31_release_1_2_make.rst`).
@@ -61,14 +80,16 @@ stage.
 A review of the grade found that nothing measured the specification's 80 ps
 on clock nets inside the tree. The own check `make clock-slew` finds
 release 1.1's tops at 93.7 ps (A) and 93.5 ps (B) at the inputs of the bank
-clock buffers (R26). Release 1.1's databases stay as released, so both rows
-stand open in `signoff/pending`.
+clock buffers (R26). Release 1.1's databases stay as released. From
+`0cb476a` every top's ECO gives the branch buffers a `BUFx24`, and R32's A
+top read 75.9 ps there.
 
 What stays open: `grt_estimate_top` in `signoff/pending` (the top's
 global-route estimate lies about 20 ps from extraction; no sign-off figure
 depends on it), and the held B's flat setup margin, met at +0.9 ps against
-+4.7 ps with release 1.0's route, whose cause is not traced. The RTL is
-frozen at `5ee56f8` (`doc/plan.rst`, RTL freeze). The history of the work
++4.7 ps with release 1.0's route, whose cause is not traced. The RTL was
+frozen at `5ee56f8` and changed once since, at `0cb476a` for the reset
+guards (`doc/plan.rst`, RTL freeze). The history of the work
 is in `runs/runs.rst` and the run records beside it.
 
 Targets and results
@@ -118,13 +139,11 @@ Known weaknesses
   gives the branch buffers a `BUFx24` and routes their nets from M5
   (67.8 ps, R30); a tree with a buffer for each column (R28) left a
   database that the ECO's router could not route (DRT-1231).
-- A bank's `reset_seen` guards arm on the first low of its `rst_n`, which
-  comes through the top's reset synchronizer and `bank_rst_n` register,
-  none of them reset, so under random initial state a bank samples three
-  arbitrary values before the real reset. Sign-off's gate-level runs of the
-  grade's final top stop there with two of three seeds (R31); release 1.1's
-  tops and earlier grade tops passed the same seeds by the draw. The fix
-  changes frozen RTL (review row 44, open).
+- The RTL's assertion guards arm only after four low edges of `rst_n`
+  (since `0cb476a`, review row 44), so a reset shorter than four cycles at a
+  bank leaves the checks off. Release 1.1's tops and release 1.2's grade
+  top carry the old guard, which arms on the arbitrary power-up values of
+  the unreset reset chain (R31).
 - The grade's top closes by small margins at the ECO: sign-off's hold at
   FF was -0.2 ps on `tr_target[10]` before the ECO repaired hold to 3 ps
   (R30), because rerouting the bank branches moved the registers' mean
@@ -162,8 +181,8 @@ Known weaknesses
 - DRC covers a sample of each die, because `signoff` checks ASAP7 layouts in
   10 um windows (36 of the bank's 98, 240 of the top's 1,200). No level has
   had a full-die DRC; the router's own check covers both dies whole.
-- A few blocks repeat: the six-line block that holds assertions off until
-  the first reset in six frozen RTL modules, the mutant proof harnesses, and
+- A few blocks repeat: the fourteen-line block that holds assertions off
+  until the reset has acted, in six RTL modules, the mutant proof harnesses, and
   the filler list in `flow/eco.tcl` and `flow/detail_route.tcl`, where a
   change would rebuild revision A's stages.
 
@@ -181,10 +200,10 @@ the `signoff` command's SDC helpers; the hand-off SDCs stand alone.
 | Command | What it does |
 | --- | --- |
 | `bash .ci/run` | The test command: installs what it needs and runs `make ci` |
-| `make ci` | Model tests, vector check, four-state run, mutant proofs and the bad cases of each, the bench at both levels (with bank clock faults and `scan_en` raised), `signoff` lock, design, bench, coverage and mutants, both levels placed, `signoff --early`, the floorplan and scan check |
+| `make ci` | Model tests, vector check, four-state run, mutant proofs and the bad cases of each, the bench at both levels (with bank clock faults and `scan_en` raised) and from 40 random starts, `signoff` lock, design, bench, coverage and mutants, both levels placed, `signoff --early`, the floorplan and scan check |
 | `make` | Revision A of both levels through GDS and views in `build/itp_bank/views/` and `build/musette_itp/views/` |
 | `make b`, `b-bank`, `b-top` | Revision B by ECO from A's final databases, clock tree held, ending with the `cleared` stage |
-| `make signoff` | Both revisions of both levels and the 900 MHz grade, `signoff` on the six configurations, the own checks of both revisions and of the grade, release 1.1's digests and the hand-off; verdicts in `build/verdicts/`. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`; `SIGNOFF_FLAGS=--release` applies the release bars and compares with it |
+| `make signoff` | Both revisions of both levels and the 900 MHz grade, `signoff` on the six configurations, the own checks of both revisions and of the grade, and the hand-off; verdicts in `build/verdicts/`. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`; `SIGNOFF_FLAGS=--release` applies the release bars and compares with it |
 | `make release` | `make signoff` with the release's settings: two jobs, eight threads a session, six sign-off jobs, `--release` (2 h 14 min for release 1.1 in R25, 3 h 58 min with the grade in R31; run nothing beside it) |
 | `make grade`, `grade-bank`, `grade-top` | The 900 MHz grade in `build/itp_bank_900/` and `build/musette_itp_900/` (`make grade GOALS=...` for any target of the flow there); `make own-checks-900` runs its own checks, with the floorplan compared to release 1.1's |
 | `make clock-slew`, `clock-slew-b` | Transition at every clock-net pin of both levels at SS against 80 ps |
@@ -192,6 +211,7 @@ the `signoff` command's SDC helpers; the hand-off SDCs stand alone.
 | `make own-checks`, `own-checks-b` | Scan shift, flat timing and skew, cell shares, B-rule count, floorplan, four-state and integration figures; for B also the settings check, the ECO count and the frozen grid and clock wiring |
 | `make handoff` | Each level and revision in `build/handoff/LEVEL_REV/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDCs for func and shift, timing and IR reports |
 | `make place-bank` ... `views-bank`, `place-top` ... `views-top`, `correlate-top` | The levels by stage, and the top's estimate against extraction |
+| `make bench-random-start`, `bench-random-start-bad` | The bench's `same_branch` run from 40 random initial states with the assertions live from time 0, and the same with the guards arming at the first low of `rst_n`, which must fail |
 | `make bench`, `four-state`, `mutant-proofs`, `vectors`, `workload-depths`, `model` | The testbench, the four-state run, the equivalent-mutant proofs, the vectors from the reference model, the workload at other SHB depths, the Murphi models |
 | `make clock-slew-bad`, `check-floorplan-grade-bad` | The clock-net check on a bank with one tree buffer cut to a `BUFx2`, and the grade's floorplan comparison on a bank with one pin and one SRAM moved |
 | `make scan-shift-bad`, `flat-timing-bad`, `cell-share-bad`, `four-state-bad`, `check-floorplan-bad`, `b-settings-bad`, `eco-count-bad`, `frozen-wires-bad`, `mutant-bench-bad`, `mutant-proofs-bad` | Each own check on a bad input, which must fail |

@@ -129,13 +129,13 @@ Sign-off results
        back (``f2a6639``).
    * - ``musette_itp``
      - Second build (release 1.1's core, ``fe_req_ready`` clocked late,
-       gate -20 ps): SIGNOFF FAIL with ``drc`` still running at landing.
+       gate -20 ps): SIGNOFF FAIL, 27 passed, ``drc`` among them (2,410 s).
        ``clocks``: 71.3 ps at TT on ``lookup_id[0]``'s clock pin, one of
        2,539 pins over 60 ps. ``lvs`` and ``routing``: one short on M6
        between ``net10007`` and ``u_bank2``'s VDD pin at (282.47, 64.78) um,
        left by the ECO's route, which ended with 2 violations and does not
-       stop on them. ``slack`` 30 of 30, ``gatesim`` 24 of 24, ``ir``,
-       ``power`` and 19 more passed. The ECO read setup -10.9 ps after the
+       stop on them. ``slack`` 30 of 30 (setup +13.0 ps, hold +4.3 ps at FF),
+       ``gatesim`` 24 of 24, ``ir`` (0.83%) and ``power`` (216.4 mW) passed. The ECO read setup -10.9 ps after the
        route and +6.4 ps after its repair. Own checks: scan shift of 6 and 52
        chains, flat setup +7.6 ps and hold +4.3 ps at FF, SLVT 0%, hold
        buffers 2.04%, B-rule exposure 0.13% (after ``b_exposure.tcl`` was

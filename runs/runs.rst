@@ -433,4 +433,4 @@ this table.
      - bank +11.6, grade bank +9.7 (FF)
      - 0
      - drc passed on the grade's top
-     - ``itp_bank`` and ``itp_bank_900`` SIGNOFF PASS; ``musette_itp_900`` FAIL on ``clocks`` (leaf nets, 95.0 ps at TT), ``gatesim`` 24 of 24; ``musette_itp`` FAIL on ``clocks`` (71.3 ps at TT), ``lvs`` and ``routing`` (one M6 short left by the ECO), drc unfinished; B not built (cleared stage moved a held clock wire)
+     - ``itp_bank`` and ``itp_bank_900`` SIGNOFF PASS; ``musette_itp_900`` FAIL on ``clocks`` (leaf nets, 95.0 ps at TT), ``gatesim`` 24 of 24; ``musette_itp`` FAIL on ``clocks`` (71.3 ps at TT), ``lvs`` and ``routing`` (one M6 short left by the ECO), drc, slack (+13.0/+4.3 ps) and gatesim pass; B not built (cleared stage moved a held clock wire)

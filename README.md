@@ -29,7 +29,7 @@ of the flow that were then fixed. At landing:
 | --- | --- |
 | `itp_bank` | SIGNOFF PASS (`--record`): setup +13.3 ps, hold +11.6 ps (FF), 26.13 mW, drop 0.433%, release 1.1's outline |
 | `itp_bank_900` | SIGNOFF PASS (`--record`): setup +9.5 ps, hold +9.7 ps (FF), 27.35 mW, drop 0.462% |
-| `musette_itp` | SIGNOFF FAIL (`drc` still running at landing): `clocks` (71.3 ps at TT on `lookup_id[0]`'s clock pin against 60 ps), `lvs` and `routing` (one M6 short of `net10007` to `u_bank2`'s VDD pin at (282.47, 64.78) um, which the ECO's route left among its 2 violations); `slack` 30 of 30, `gatesim` 24 of 24 and 22 more checks passed. Own checks pass (flat setup +7.6 ps, hold +4.3 ps at FF, B-rule exposure 0.13%) but the clock-net check, open at 82.4 ps on one leaf net; the bank clock feeds read 75.9 ps (93.7 ps in release 1.1) |
+| `musette_itp` | SIGNOFF FAIL, 27 passed: `clocks` (71.3 ps at TT on `lookup_id[0]`'s clock pin against 60 ps), `lvs` and `routing` (one M6 short of `net10007` to `u_bank2`'s VDD pin at (282.47, 64.78) um, which the ECO's route left among its 2 violations); setup +13.0 ps, hold +4.3 ps at FF, 216.4 mW, drop 0.83%; `gatesim` 24 of 24 and `drc` passed. Own checks pass (flat setup +7.6 ps, hold +4.3 ps at FF, B-rule exposure 0.13%) but the clock-net check, open at 82.4 ps on one leaf net; the bank clock feeds read 75.9 ps (93.7 ps in release 1.1) |
 | `musette_itp_900` | SIGNOFF FAIL on `clocks`: two leaf nets of the register tree reach far port registers, 95.0 ps at TT on `fe_rsp_target[13]`'s clock pin against sign-off's 60 ps (103.3 ps at SS against 80 ps); every other check passed, `gatesim` 24 of 24 with the mended guards, `drc` not finished. A second build with those leaf drivers at `BUFx24` read 92.2 ps and missed hold by 4.4 ps, and was taken back |
 | `itp_bank_b`, `musette_itp_b` | not built: the B bank's `cleared` stage stopped because its route moved the wires of one held clock net (`clknet_0_g_way[0].u_way_sram.clk`) |
 

@@ -5,9 +5,8 @@
 # router neither avoids nor sees in the session of the route. Read in a new
 # session, its own check finds them (20 on the bank of run R21). The signal
 # nets in them are routed again with the clock nets of those markers as
-# regular wiring, so that the router sees both sides, and every other clock
-# net held. Such a route moved no clock wire on R21's bank and left no
-# marker. Each clock wire is compared with its state at the stage's input, and
+# fixed regular wiring, so that the router sees both sides and moves neither
+# clock wire, and every other clock net held. Each clock wire is compared with its state at the stage's input, and
 # a changed one stops the stage. The check and the route each run in a
 # session of their own: routed in the session of the check, the same nets on
 # the same database left 167 markers after the first pass and 31 after the
@@ -131,6 +130,39 @@ proc clock_markers {report} {
   return [list [dict keys $signals] [dict keys $clocks]]
 }
 
+# A clock net's wire as fixed wiring
+# The router takes a net whose first path is FIXED as fixed: it checks every
+# spacing rule against its wire and routes the others round it, but never
+# moves it. Released as plain regular wiring, the wire of
+# clknet_0_g_way[0].u_way_sram.clk moved in the bank's first route of run
+# R32, and the stage stopped. The net gets a new wire that opens with a
+# one-point FIXED path and then holds the held wire's own paths, and the
+# held wire is put back after the route.
+proc fixed_wire {net wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  if {[$decoder next] != 0} {
+    error "clear_clock_markers: the wire of [$net getName] does not open with a path"
+  }
+  set layer [$decoder getLayer]
+  while {[set opcode [$decoder next]] ni {4 5}} {
+    if {$opcode == 12} {
+      error "clear_clock_markers: the wire of [$net getName] has no point"
+    }
+  }
+  lassign [$decoder getPoint] x y
+  set fixed [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $fixed
+  $encoder newPath $layer FIXED
+  $encoder addPoint $x $y
+  $encoder end
+  $fixed append $wire
+  if {[wire_shape_list $fixed] ne [wire_shape_list $wire]} {
+    error "clear_clock_markers: the fixed wire of [$net getName] differs from its held wire"
+  }
+}
+
 # Route guides taken from a net's own wire
 # The guides kept from A's route do not cover the pins of some leaf clock
 # nets, and the router stops on them (DRT-0218, run R20's fifth try).
@@ -191,14 +223,20 @@ foreach {net kept} $held_clock_wires {
     odb::dbSWire_destroy $special
   }
   $net clearSpecial
-  $wire attach $net
+  fixed_wire $net $wire
   guides_from_wire $net
-  lappend released $net $guides
+  lappend released $net $guides $wire
 }
 set held_clock_wires $held
 route_with_clock_wires -output_drc $reports/cleared_round${round}_drc.rpt -droute_end_iter 10 -verbose 1
 release_clock_wires
-foreach {net guides} $released {
+set changed [changed_clock_wires $wires_file]
+if {[llength $changed]} {
+  error "clear_clock_markers: the route changed the wires of [llength $changed] clock nets: [lrange $changed 0 9]"
+}
+foreach {net guides wire} $released {
+  odb::dbWire_destroy [$net getWire]
+  $wire attach $net
   $net clearGuides
   foreach guide $guides {
     lassign $guide layer via_layer x1 y1 x2 y2 congested jumper to_term
@@ -207,10 +245,6 @@ foreach {net guides} $released {
     $restored setIsConnectedToTerm $to_term
   }
 }
-set changed [changed_clock_wires $wires_file]
-if {[llength $changed]} {
-  error "clear_clock_markers: the route changed the wires of [llength $changed] clock nets: [lrange $changed 0 9]"
-}
 puts "clear_clock_markers: round $round routed [llength $signals] signal nets again beside\
-  [expr {[llength $released] / 2}] clock nets as regular wiring; $::compared_clock_wires clock wires as at the stage's input"
+  [expr {[llength $released] / 3}] clock nets as fixed regular wiring; $::compared_clock_wires clock wires as at the stage's input"
 write_db $::env(OUT_DB)

@@ -48,6 +48,99 @@ proc overlap {box x1 y1 x2 y2} {
   return [expr {[$box xMin] <= $x2 && [$box xMax] >= $x1 && [$box yMin] <= $y2 && [$box yMax] >= $y1}]
 }
 
+# Route guides over the box of a net's pins, 2 um wider on each side, on
+# every routing layer
+# The guides of net10007 in R32's A top ran on M3 in a column of global
+# cells that lies mostly over u_bank2's edge, and its routes in them met the
+# bank's VDD pin on M6, once by spacing and then, routed again in the same
+# guides, by a short.
+proc guides_over_pins {net} {
+  global top_layer
+  set margin [ord::microns_to_dbu 2.0]
+  set die [[ord::get_db_block] getDieArea]
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend boxes [$bterm getBBox]
+  }
+  set x1 [expr {max([$die xMin], [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] - $margin)}]
+  set y1 [expr {max([$die yMin], [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] - $margin)}]
+  set x2 [expr {min([$die xMax], [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] + $margin)}]
+  set y2 [expr {min([$die yMax], [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] + $margin)}]
+  $net clearGuides
+  set tech [ord::get_db_tech]
+  set last [[$tech findLayer $top_layer] getRoutingLevel]
+  foreach layer [$tech getLayers] {
+    set level [$layer getRoutingLevel]
+    if {$level >= 1 && $level <= $last} {
+      odb::dbGuide_create $net $layer $layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
+    }
+  }
+}
+
+# A detailed route whose markers are cleared
+# The router can end an ECO route with markers left: R32's A top ended with
+# a short on M6 between net10007 and u_bank2's VDD pin (2 markers), which
+# sign-off's lvs and routing then found. The signal nets in the markers lose
+# their wires, get guides over their pins on every layer, and are routed
+# again, up to three times; markers left after that stop the stage. Where the clock wiring is held (revision B), a
+# marker with no net but held clock nets and supplies is left to
+# eco/clear_clock_markers.tcl, which checks and clears those in a session of
+# its own.
+proc route_clean {report} {
+  set block [ord::get_db_block]
+  set held [info exists ::held_clock_wires]
+  set base [file rootname $report]
+  detailed_route -output_drc $report -droute_end_iter 10 -verbose 1
+  for {set round 1} {1} {incr round} {
+    set again {}
+    set stuck 0
+    set left 0
+    foreach marker [read_markers $report] {
+      set nets {}
+      foreach name [lindex $marker 0] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          error "eco: marker net $name is not in the database"
+        }
+        if {![$net isSpecial] && !($held && [$net getSigType] eq "CLOCK")} {
+          lappend nets $name
+        }
+      }
+      if {![llength $nets]} {
+        if {$held} { incr left } else { incr stuck }
+        continue
+      }
+      foreach name $nets {
+        if {$name ni $again} {
+          lappend again $name
+        }
+      }
+    }
+    if {$stuck || ($round > 3 && [llength $again])} {
+      error "eco: router markers left in $report: [llength $again] signal nets in them, $stuck with none"
+    }
+    if {![llength $again]} {
+      if {$left} {
+        puts "eco: $left router markers in $report against held clock wires only"
+      }
+      return
+    }
+    foreach name $again {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      guides_over_pins $net
+    }
+    puts "eco: router markers in $report, [llength $again] nets in them routed again: [lrange $again 0 9]"
+    set report ${base}_again$round.rpt
+    detailed_route -output_drc $report -droute_end_iter 10 -verbose 1
+  }
+}
+
 set marker_nets {}
 set stacked [dict create]
 set edited 0
@@ -143,7 +236,7 @@ if {[llength $marker_nets]} {
   if {[dict size $stacked]} {
     global_route -end_incremental
   }
-  detailed_route -output_drc $reports/eco_markers_drc.rpt -droute_end_iter 10 -verbose 1
+  route_clean $reports/eco_markers_drc.rpt
   if {[dict size $stacked]} {
     set fillers {}
     foreach vt $vt_list {
@@ -371,7 +464,7 @@ foreach name $resized_nets {
 puts "eco: wires of $rewired nets taken out"
 global_route -end_incremental
 puts "eco: [expr {[llength [$block getInsts]] - $cells_before + $fill_removed}] instances added"
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 10 -verbose 1
+route_clean $reports/eco_drc.rpt
 foreach net [$block getNets] {
   if {[string match late_clock_* [$net getName]] && [$net getWire] eq "NULL"} {
     error "eco: [$net getName] has no wire after routing"

@@ -200,6 +200,66 @@ clock_tree_synthesis -clk_nets $leaf_nets \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Far sinks of the leaf trees
+# The tree builder places its buffers by the shape of the register area, not
+# by where each cluster lies, and on the spine's ends and in the channels to
+# the port edges it left one buffer driving sinks 70 to 100 um away (run R32:
+# lookup_id[0]'s clock pin 71.3 ps at TT, fe_rsp_target[13]'s 95.0 ps, against
+# sign-off's 60 ps). Sinks further than 50 um from their driver are grouped
+# within 25 um of each other, and each group gets a buffer of its own halfway
+# between the driver and the group's centre, which halves the wire in front
+# of them. The balances below count the extra stage. On R32's placed tops
+# the worst clock pin read 60.0 ps (A) and 62.9 ps (grade) at SS on the
+# placement estimate, against 74.8 ps and 104.4 ps without these buffers.
+set far_sink_um 50.0
+set far_group_um 25.0
+proc pin_point {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] -> x y
+  return [list [microns $x] [microns $y]]
+}
+set far_groups 0
+set far_sinks 0
+foreach net [get_nets clknet_*] {
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  lassign [pin_point $driver] origin_x origin_y
+  set far {}
+  foreach pin [sink_pins $net] {
+    lassign [pin_point $pin] x y
+    set distance [expr {abs($x - $origin_x) + abs($y - $origin_y)}]
+    if {$distance > $far_sink_um} {
+      lappend far [list $pin $x $y $distance]
+    }
+  }
+  set far [lsort -real -decreasing -index 3 $far]
+  while {[llength $far]} {
+    lassign [lindex $far 0] -> seed_x seed_y
+    set group {}
+    set rest {}
+    foreach item $far {
+      lassign $item -> x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $far_group_um} {
+        lappend group $item
+      } else {
+        lappend rest $item
+      }
+    }
+    set centre_x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+    set centre_y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+    insert_buffer -buffer_cell $trunk_cell -net $net -load_pins [lmap item $group {lindex $item 0}] \
+      -location [list [expr {($origin_x + $centre_x) / 2}] [expr {($origin_y + $centre_y) / 2}]] \
+      -buffer_name clk_far -net_name clk_far_net
+    incr far_groups
+    incr far_sinks [llength $group]
+    set far $rest
+  }
+}
+puts "far sinks: $far_sinks sinks beyond $far_sink_um um in $far_groups groups, each behind a buffer of its own"
+detailed_placement
+estimate_parasitics -placement
+
 # Mean nominal arrival at a set of clock pins, at the slow corner
 # With both corners loaded, the late arrival is the slow corner's. The SDC's
 # late derate scales every stage of the tree, so dividing by it gives the

@@ -4,9 +4,9 @@
 # end-of-line markers between A's clock wires and new signal wires, which the
 # router neither avoids nor sees in the session of the route. Read in a new
 # session, its own check finds them (20 on the bank of run R21). The signal
-# nets in them are routed again with the clock nets of those markers as
-# fixed regular wiring, so that the router sees both sides and moves neither
-# clock wire, and every other clock net held. Each clock wire is compared with its state at the stage's input, and
+# nets in them are routed again with every clock net as fixed regular
+# wiring, so that the router checks every rule against the clock wires and
+# moves none of them. Each clock wire is compared with its state at the stage's input, and
 # a changed one stops the stage. The check and the route each run in a
 # session of their own: routed in the session of the check, the same nets on
 # the same database left 167 markers after the first pass and 31 after the
@@ -210,14 +210,14 @@ foreach net $signals {
     odb::dbWire_destroy [$net getWire]
   }
 }
+# Every clock net is routed beside as fixed wiring, not only those of the
+# markers: with the others held as special wiring, R33's bank went from 16
+# markers against clock nets to 2, 5 and 2 in its next checks, since the
+# router also moves wires beside the nets that it routes, and the moved
+# wires met held clock wires that it does not check against.
 hold_clock_wires
-set held {}
 set released {}
 foreach {net kept} $held_clock_wires {
-  if {$net ni $clocks} {
-    lappend held $net $kept
-    continue
-  }
   lassign $kept wire guides
   foreach special [$net getSWires] {
     odb::dbSWire_destroy $special
@@ -227,7 +227,7 @@ foreach {net kept} $held_clock_wires {
   guides_from_wire $net
   lappend released $net $guides $wire
 }
-set held_clock_wires $held
+set held_clock_wires {}
 route_with_clock_wires -output_drc $reports/cleared_round${round}_drc.rpt -droute_end_iter 10 -verbose 1
 release_clock_wires
 set changed [changed_clock_wires $wires_file]
@@ -246,5 +246,6 @@ foreach {net guides wire} $released {
   }
 }
 puts "clear_clock_markers: round $round routed [llength $signals] signal nets again beside\
-  [expr {[llength $released] / 3}] clock nets as fixed regular wiring; $::compared_clock_wires clock wires as at the stage's input"
+  [expr {[llength $released] / 3}] clock nets as fixed regular wiring, [llength $clocks] of them in\
+  markers; $::compared_clock_wires clock wires as at the stage's input"
 write_db $::env(OUT_DB)

@@ -4,10 +4,11 @@
 # end-of-line markers between A's clock wires and new signal wires, which the
 # router neither avoids nor sees in the session of the route. Read in a new
 # session, its own check finds them (20 on the bank of run R21). The signal
-# nets in them are routed again with every clock net as fixed regular
-# wiring, so that the router checks every rule against the clock wires and
-# moves none of them. Each clock wire is compared with its state at the stage's input, and
-# a changed one stops the stage. The check and the route each run in a
+# nets in them are routed again inside guides over their pins, with every
+# clock net as fixed regular wiring, so that the router checks every rule
+# against the clock wires and moves none of them. Each clock wire is
+# compared with its state at the stage's input, and a changed one stops the
+# stage. The check and the route each run in a
 # session of their own: routed in the session of the check, the same nets on
 # the same database left 167 markers after the first pass and 31 after the
 # fifth, against none after the second in a session of its own. The
@@ -163,6 +164,29 @@ proc fixed_wire {net wire} {
   }
 }
 
+# A signal net's route guides over the box of its pins, 2 um wider on each
+# side, on every routing layer
+# In its old guides, net2985 of R33's bank came back from each route with the
+# same end-of-line marker against clknet_leaf_56 on M3, beside clock wires
+# that the router may not move.
+proc guides_over_pins {net} {
+  global top_layer
+  set margin [ord::microns_to_dbu 2.0]
+  set die [[ord::get_db_block] getDieArea]
+  set boxes [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
+  set x1 [expr {max([$die xMin], [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] - $margin)}]
+  set y1 [expr {max([$die yMin], [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] - $margin)}]
+  set x2 [expr {min([$die xMax], [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] + $margin)}]
+  set y2 [expr {min([$die yMax], [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] + $margin)}]
+  $net clearGuides
+  set last [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getRoutingLevel] >= 1 && [$layer getRoutingLevel] <= $last} {
+      odb::dbGuide_create $net $layer $layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
+    }
+  }
+}
+
 # Route guides taken from a net's own wire
 # The guides kept from A's route do not cover the pins of some leaf clock
 # nets, and the router stops on them (DRT-0218, run R20's fifth try).
@@ -209,7 +233,9 @@ foreach net $signals {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  guides_over_pins $net
 }
+
 # Every clock net is routed beside as fixed wiring, not only those of the
 # markers: with the others held as special wiring, R33's bank went from 16
 # markers against clock nets to 2, 5 and 2 in its next checks, since the

@@ -6,7 +6,8 @@
 # session, its own check finds them (20 on the bank of run R21). The signal
 # nets in them are routed again inside guides over their pins, with every
 # clock net as fixed regular wiring, so that the router checks every rule
-# against the clock wires and moves none of them. Each clock wire is
+# against the clock wires and moves none of them, and with a routing
+# blockage at each such marker for that route. Each clock wire is
 # compared with its state at the stage's input, and a changed one stops the
 # stage. The check and the route each run in a
 # session of their own: routed in the session of the check, the same nets on
@@ -254,7 +255,40 @@ foreach {net kept} $held_clock_wires {
   lappend released $net $guides $wire
 }
 set held_clock_wires {}
+
+# Blockages at the markers
+# Each marker between a clock net and a signal net gets a routing blockage
+# on its layer, 0.1 um wider on each side, for this route only, so that the
+# signal net's shapes leave that spot. In guides over its pins, _10456_ of
+# R33's B top came back from four routes with the same corner-spacing marker
+# against clknet_leaf_139 on M3 beside _21009_'s pin, which the router in
+# the session of the route does not count.
+set blockages {}
+set grow [ord::microns_to_dbu 0.1]
+set marker_file [open $reports/cleared_round${round}_markers.rpt]
+foreach line [split [read $marker_file] "\n"] {
+  if {[regexp {srcs:(.*)} $line -> sources]} {
+    set kinds [lmap {-> name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      expr {$net eq "NULL" ? "none" : [$net getSigType]}
+    }]
+  }
+  if {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer_name]
+      && "CLOCK" in $kinds && "SIGNAL" in $kinds} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      error "clear_clock_markers: no layer $layer_name"
+    }
+    lappend blockages [odb::dbObstruction_create $block $layer \
+      [expr {[ord::microns_to_dbu $x1] - $grow}] [expr {[ord::microns_to_dbu $y1] - $grow}] \
+      [expr {[ord::microns_to_dbu $x2] + $grow}] [expr {[ord::microns_to_dbu $y2] + $grow}]]
+  }
+}
+close $marker_file
 route_with_clock_wires -output_drc $reports/cleared_round${round}_drc.rpt -droute_end_iter 10 -verbose 1
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
 release_clock_wires
 set changed [changed_clock_wires $wires_file]
 if {[llength $changed]} {
@@ -273,5 +307,5 @@ foreach {net guides wire} $released {
 }
 puts "clear_clock_markers: round $round routed [llength $signals] signal nets again beside\
   [expr {[llength $released] / 3}] clock nets as fixed regular wiring, [llength $clocks] of them in\
-  markers; $::compared_clock_wires clock wires as at the stage's input"
+  markers, [llength $blockages] blockages at markers; $::compared_clock_wires clock wires as at the stage's input"
 write_db $::env(OUT_DB)

@@ -7,7 +7,8 @@ worked through, its severity, the fix now in the plan and the
 specification, and the test or run that covers it. Bench runs are named by
 their ``+test`` argument, protocol models by their file under ``protocol/``.
 Rows 21 and 22 were found later, while the specification was written and by
-its protocol models, and had the same treatment.
+its protocol models, and had the same treatment. Rows 47 to 49 were found
+by the layout runs R32 and R33.
 
 .. list-table::
    :header-rows: 1
@@ -532,3 +533,48 @@ by the review. Figures in the last column name their run.
      - ``axi_clk`` rises with every second rising edge of ``clk``.
      - ``make four-state`` passes (``itp_ready`` at cycle 130) and
        ``make four-state-bad`` still finds the lost reset.
+   * - 47
+     - The tree builder grows each register tap's leaf tree by the shape of
+       the tap's register area and left one buffer driving sinks 70 to
+       100 um away, at the spine's ends and in the channels to the port
+       edges. R32's A top read 71.3 ps at TT on ``lookup_id[0]``'s clock pin
+       and the grade's 95.0 ps on ``fe_rsp_target[13]``'s, against
+       sign-off's 60 ps on register clock pins.
+     - Serious
+     - The top's clock tree stage gives the sinks more than 50 um from their
+       tree buffer a buffer of their own for each group within 25 um,
+       halfway between the driver and the group, before the balances
+       (``86c81fa``).
+     - Sign-off's ``clocks`` and ``make clock-slew`` on R33's tops (see the
+       R33 record).
+   * - 48
+     - The ECO stage wrote its database whatever markers its detailed route
+       left. R32's A top kept an M6 short of ``net10007`` to ``u_bank2``'s
+       VDD pin, which sign-off's ``lvs`` and ``routing`` found; routed again
+       in the same guides, the net came back with the same short.
+     - Serious
+     - Each ECO route reads its markers, routes the signal nets in them
+       again inside guides over their pins, up to three times, and stops
+       the stage on markers left (``86c81fa``). Under revision B's held
+       clock wiring, markers with held clock nets alone are left to the
+       ``cleared`` stage.
+     - A scratch route of R32's ECO database: ``net10007`` routed with 0
+       violations. R33's tops: the ECO's routes ended with 0 violations
+       (A's timing round after 28 in the first pass, the grade's after 47).
+   * - 49
+     - Revision B's ``cleared`` stage routed the signal nets of its markers
+       beside the markers' clock nets as plain regular wiring and the other
+       clock nets as special wiring. In R32 the router moved one released
+       clock wire and the stage stopped; with the released wires fixed, the
+       router's moves beside the routed nets met the special clock wires,
+       which it does not check against, and R33's first try bounced between
+       2 and 5 markers, one of them the same end-of-line marker of
+       ``net2985`` in every round.
+     - Major
+     - Every clock net is routed beside as FIXED wiring, which the router
+       checks every rule against and never moves, and the marker nets are
+       routed inside guides over their pins (``86c81fa``, ``09d867f``,
+       ``1c0d08e``). Each clock wire is still compared with the stage's
+       input.
+     - R33's B bank: no marker against clock nets after one route, and no
+       clock wire changed.

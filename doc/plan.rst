@@ -618,7 +618,20 @@ its own (R28) read no more than 66.6 ps on the routed top, but the ECO's
 router could not route that database. The grade keeps release 1.1's trunk,
 whose feeds read 88.1 ps at SS on the east branch's four bank buffers
 (R29), and its ECO gives both branch buffers a ``BUFx24``, routes their nets
-again from M5 and repairs hold to 3 ps: 67.8 ps at worst (R30).
+again from M5 and repairs hold to 3 ps: 67.8 ps at worst (R30). Every top's
+ECO does the same since ``0cb476a``.
+
+The tree builder grows each register tap's leaf tree by the shape of the
+tap's register area, and on the spine's ends and in the channels to the
+port edges it left one buffer driving sinks 70 to 100 um away: in R32 a
+register clock pin of A's top read 71.3 ps at TT and one of the grade's
+95.0 ps, against sign-off's 60 ps. Since ``86c81fa`` the top's clock tree
+stage gives sinks more than 50 um from their tree buffer a buffer of their
+own, one for each group within 25 um, halfway between the driver and the
+group; the balances that follow count the extra stage. In R33 the worst
+register clock pin read 46.3 ps at SS and 34.1 ps at TT on A's routed top,
+and 58.5 ps and 49.4 ps on the grade's, and the worst clock-net pin 69.6 ps
+(A) and 65.0 ps (grade) at SS, both at the bank clock feeds.
 
 Hold, drop and SLVT share
 ^^^^^^^^^^^^^^^^^^^^^^^^^

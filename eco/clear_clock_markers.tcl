@@ -6,10 +6,10 @@
 # session, its own check finds them (20 on the bank of run R21). The signal
 # nets in them are routed again inside guides over their pins, with every
 # clock net as fixed regular wiring, so that the router checks every rule
-# against the clock wires and moves none of them, and with a routing
-# blockage at each such marker for that route. Each clock wire is
-# compared with its state at the stage's input, and a changed one stops the
-# stage. The check and the route each run in a
+# against the clock wires and moves none of them, and from the second route
+# on with a routing blockage at each marker that the last route left. Each
+# clock wire is compared with its state at the stage's input, and a changed
+# one stops the stage. The check and the route each run in a
 # session of their own: routed in the session of the check, the same nets on
 # the same database left 167 markers after the first pass and 31 after the
 # fifth, against none after the second in a session of its own. The
@@ -256,17 +256,24 @@ foreach {net kept} $held_clock_wires {
 }
 set held_clock_wires {}
 
-# Blockages at the markers
-# Each marker between a clock net and a signal net gets a routing blockage
-# on its layer, 0.1 um wider on each side, for this route only, so that the
-# signal net's shapes leave that spot. In guides over its pins, _10456_ of
-# R33's B top came back from four routes with the same corner-spacing marker
-# against clknet_leaf_139 on M3 beside _21009_'s pin, which the router in
-# the session of the route does not count.
+# Blockages at the markers that a route of this stage left
+# From the second route on, each marker between a clock net and a signal net
+# gets a routing blockage on its layer, 0.1 um wider on each side, for that
+# route only, so that the signal net's shapes leave that spot. In guides
+# over its pins, _10456_ of R33's B top came back from four routes with the
+# same corner-spacing marker against clknet_leaf_139 on M3 beside
+# _21009_'s pin, which the router in the session of the route does not
+# count.
 set blockages {}
 set grow [ord::microns_to_dbu 0.1]
 set marker_file [open $reports/cleared_round${round}_markers.rpt]
-foreach line [split [read $marker_file] "\n"] {
+set marker_lines [split [read $marker_file] "\n"]
+close $marker_file
+if {$round == 1} {
+  set marker_lines {}
+}
+set kinds {}
+foreach line $marker_lines {
   if {[regexp {srcs:(.*)} $line -> sources]} {
     set kinds [lmap {-> name} [regexp -all -inline {net:(\S+)} $sources] {
       set net [$block findNet $name]
@@ -284,7 +291,6 @@ foreach line [split [read $marker_file] "\n"] {
       [expr {[ord::microns_to_dbu $x2] + $grow}] [expr {[ord::microns_to_dbu $y2] + $grow}]]
   }
 }
-close $marker_file
 route_with_clock_wires -output_drc $reports/cleared_round${round}_drc.rpt -droute_end_iter 10 -verbose 1
 foreach blockage $blockages {
   odb::dbObstruction_destroy $blockage

@@ -445,7 +445,10 @@ by the review. Figures in the last column name their run.
        check but ``gatesim`` (row 44). From ``0cb476a`` every top's ECO
        sizes the branch buffers so; R32's A top read 75.9 ps at the bank
        feeds, but one leaf net of its register tree 82.4 ps, and the
-       grade's rebuilt top two leaf nets up to 103.3 ps (open).
+       grade's rebuilt top two leaf nets up to 103.3 ps. With the far
+       sinks buffered (row 47), R33's tops read at most 69.6 ps (A and B)
+       and 65.0 ps (grade) at SS on any clock-net pin, all at the bank
+       clock feeds, and ``make clock-slew`` passes on every level.
    * - 38
      - The plan gave the bank's ``rp_id`` and ``id_newest`` a minimum input
        delay. The configuration's ``input_ns`` allows at most 0 ps, so
@@ -545,8 +548,9 @@ by the review. Figures in the last column name their run.
        tree buffer a buffer of their own for each group within 25 um,
        halfway between the driver and the group, before the balances
        (``86c81fa``).
-     - Sign-off's ``clocks`` and ``make clock-slew`` on R33's tops (see the
-       R33 record).
+     - R33: sign-off's ``clocks`` passes on every top, register clock pins
+       at most 34.1 ps (A) and 49.4 ps (grade) at TT; ``make clock-slew``
+       passes on every level.
    * - 48
      - The ECO stage wrote its database whatever markers its detailed route
        left. R32's A top kept an M6 short of ``net10007`` to ``u_bank2``'s

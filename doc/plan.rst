@@ -686,4 +686,4 @@ change followed, at ``0cb476a``: the assertions' reset guards in six modules
 arm only after four low edges of ``rst_n`` (design review, row 44). Synthesis
 ignores assertions, so the change leaves the function of every netlist as it
 was, but the netlists were built again and every level was laid out and
-signed off again (run R32).
+signed off again (runs R32 and R33).

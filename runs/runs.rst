@@ -434,3 +434,12 @@ this table.
      - 0
      - drc passed on the grade's top
      - ``itp_bank`` and ``itp_bank_900`` SIGNOFF PASS; ``musette_itp_900`` FAIL on ``clocks`` (leaf nets, 95.0 ps at TT), ``gatesim`` 24 of 24; ``musette_itp`` FAIL on ``clocks`` (71.3 ps at TT), ``lvs`` and ``routing`` (one M6 short left by the ECO), drc, slack (+13.0/+4.3 ps) and gatesim pass; B not built (cleared stage moved a held clock wire)
+   * - R33
+     - every top and revision B
+     - far clock sinks buffered in every top's tree, the ECO's routes clear their own markers, B's ``cleared`` stage routes beside fixed clock wiring (``86c81fa`` to ``e2e4b73``); built in R32's folder by the changed stages, ``--record``; record ``runs/r33_far_sinks_route_markers.rst``
+     - top +21.3, grade top +10.5, B bank +16.3, B top +13.5
+     - 0
+     - top +5.4, grade top +4.4, B bank +6.9, B top +1.3 (FF)
+     - 0
+     - 0 after each ECO; drc passed on every level
+     - all six configurations SIGNOFF PASS (``musette_itp_b`` setup +13.5 ps, hold +1.3 ps at FF); register clock pins at most 34.1 ps (A, B) and 49.4 ps (grade) at TT; own checks of A and B pass, the grade's fail on the bank's utilization (56.1% against 48 to 56%); hand-off of all six; not from an empty folder

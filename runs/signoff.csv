@@ -38,71 +38,71 @@ itp_bank_b,bench_lookup_rate_pct,100
 itp_bank_b,bench_train_rate_pct,100
 itp_bank_b,bench_window_end_ns,2148
 itp_bank_b,bench_window_start_ns,266
-itp_bank_b,cell_area_um2,3147.03
+itp_bank_b,cell_area_um2,3088.42
 itp_bank_b,core_area_um2,9010.7
 itp_bank_b,die_area_um2,9227.83
-itp_bank_b,eco_changed_pct,0.447005
+itp_bank_b,eco_changed_pct,0.260244
 itp_bank_b,excepted_endpoints,0
 itp_bank_b,exceptions,2
-itp_bank_b,hold_slack_ns,0.004931
+itp_bank_b,hold_slack_ns,0.006855
 itp_bank_b,period_ns,1.176
-itp_bank_b,power_mw,26.192
-itp_bank_b,setup_slack_ns,0.0083
-itp_bank_b,synth_cells,19190
+itp_bank_b,power_mw,26.1342
+itp_bank_b,setup_slack_ns,0.016294
+itp_bank_b,synth_cells,19053
 itp_bank_b,timed_endpoints,14306
-itp_bank_b,wire_length_um,153877
+itp_bank_b,wire_length_um,142421
 musette_itp,bench_cycles,1932
 musette_itp,bench_lookup_rate_pct,100
 musette_itp,bench_train_rate_pct,100
 musette_itp,bench_window_end_ns,2148
 musette_itp,bench_window_start_ns,266
-musette_itp,cell_area_um2,2537.79
+musette_itp,cell_area_um2,2539.88
 musette_itp,core_area_um2,111759
 musette_itp,die_area_um2,113244
 musette_itp,excepted_endpoints,8
 musette_itp,exceptions,4
-musette_itp,hold_slack_ns,0.003526
+musette_itp,hold_slack_ns,0.005448
 musette_itp,max_delays_ns,1.176
 musette_itp,period_ns,1.176
-musette_itp,power_mw,217.005
-musette_itp,setup_slack_ns,0.010287
-musette_itp,synth_cells,13036
+musette_itp,power_mw,216.481
+musette_itp,setup_slack_ns,0.021304
+musette_itp,synth_cells,13060
 musette_itp,timed_endpoints,14214
-musette_itp,wire_length_um,326980
+musette_itp,wire_length_um,330633
 musette_itp_900,bench_cycles,1932
 musette_itp_900,bench_lookup_rate_pct,100
 musette_itp_900,bench_train_rate_pct,100
 musette_itp_900,bench_window_end_ns,2031
 musette_itp_900,bench_window_start_ns,252
-musette_itp_900,cell_area_um2,2625.44
+musette_itp_900,cell_area_um2,2655.3
 musette_itp_900,core_area_um2,111759
 musette_itp_900,die_area_um2,113244
 musette_itp_900,excepted_endpoints,8
 musette_itp_900,exceptions,4
-musette_itp_900,hold_slack_ns,0.001081
+musette_itp_900,hold_slack_ns,0.004361
 musette_itp_900,max_delays_ns,1.111
 musette_itp_900,period_ns,1.111
-musette_itp_900,power_mw,226.972
-musette_itp_900,setup_slack_ns,0.003768
-musette_itp_900,synth_cells,13036
+musette_itp_900,power_mw,227.16
+musette_itp_900,setup_slack_ns,0.010492
+musette_itp_900,synth_cells,13060
 musette_itp_900,timed_endpoints,14214
-musette_itp_900,wire_length_um,329775
+musette_itp_900,wire_length_um,335859
 musette_itp_b,bench_cycles,1932
 musette_itp_b,bench_lookup_rate_pct,100
 musette_itp_b,bench_train_rate_pct,100
 musette_itp_b,bench_window_end_ns,2148
 musette_itp_b,bench_window_start_ns,266
-musette_itp_b,cell_area_um2,2543.79
+musette_itp_b,cell_area_um2,2544.82
 musette_itp_b,core_area_um2,111759
 musette_itp_b,die_area_um2,113244
-musette_itp_b,eco_changed_pct,0.33761
+musette_itp_b,eco_changed_pct,0.289391
 musette_itp_b,excepted_endpoints,8
 musette_itp_b,exceptions,4
-musette_itp_b,hold_slack_ns,0.00119
+musette_itp_b,hold_slack_ns,0.001329
 musette_itp_b,max_delays_ns,1.176
 musette_itp_b,period_ns,1.176
-musette_itp_b,power_mw,217.041
-musette_itp_b,setup_slack_ns,0.01083
-musette_itp_b,synth_cells,13036
+musette_itp_b,power_mw,216.54
+musette_itp_b,setup_slack_ns,0.013507
+musette_itp_b,synth_cells,13060
 musette_itp_b,timed_endpoints,14214
-musette_itp_b,wire_length_um,327045
+musette_itp_b,wire_length_um,330667

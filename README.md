@@ -12,26 +12,36 @@ them holds the path history, the per-ID checkpoints, the privilege hold and
 the AXI4-Lite registers. The target is ASAP7 at 850 MHz. Revision B is
 reached from the routed revision A by ECO.
 
-<img src="runs/img/routed_top_900_r30.png" width="640" alt="Routed top level of the 900 MHz grade, run R30">
+<img src="runs/img/routed_top_r33.png" width="640" alt="Routed top level of revision A, run R33">
 
 Release
 -------
 
-**This commit is not signed off.** Since `0cb476a` the RTL's assertion
-guards arm only once `rst_n` has held low for four edges, the SRAM's setup
-and hold checks take the 10% derate that its delays take, and the
-four-state run clocks `axi_clk` on the rising edges of `clk`. Every level
-was built again from an empty folder in run R32
-(`runs/r32_rebuild_guards_derate.rst`), which stopped five times on faults
-of the flow that were then fixed. At landing:
+**This commit** (`e2e4b73` and the records after it) is signed off by
+`signoff` on all six configurations with `--record`, but it is not a
+release: its databases were built in R32's build folder by the stages that
+changed (run R33, `runs/r33_far_sinks_route_markers.rst`), no make of it
+has run from an empty folder, and the grade's own checks fail on one item.
+Since `0cb476a` the RTL's assertion guards arm only once `rst_n` has held
+low for four edges, the SRAM's setup and hold checks take the 10% derate
+that its delays take, and the four-state run clocks `axi_clk` on the rising
+edges of `clk` (R32). Since `86c81fa` every top's clock tree gives sinks far
+from their tree buffer a buffer of their own, the ECO's routes clear their
+own markers, and revision B's `cleared` stage routes beside every clock net
+as fixed wiring (R33).
 
-| Configuration | R32 result |
+| Configuration | R33 result (`--record`) |
 | --- | --- |
-| `itp_bank` | SIGNOFF PASS (`--record`): setup +13.3 ps, hold +11.6 ps (FF), 26.13 mW, drop 0.433%, release 1.1's outline |
-| `itp_bank_900` | SIGNOFF PASS (`--record`): setup +9.5 ps, hold +9.7 ps (FF), 27.35 mW, drop 0.462% |
-| `musette_itp` | SIGNOFF FAIL, 27 passed: `clocks` (71.3 ps at TT on `lookup_id[0]`'s clock pin against 60 ps), `lvs` and `routing` (one M6 short of `net10007` to `u_bank2`'s VDD pin at (282.47, 64.78) um, which the ECO's route left among its 2 violations); setup +13.0 ps, hold +4.3 ps at FF, 216.4 mW, drop 0.83%; `gatesim` 24 of 24 and `drc` passed. Own checks pass (flat setup +7.6 ps, hold +4.3 ps at FF, B-rule exposure 0.13%) but the clock-net check, open at 82.4 ps on one leaf net; the bank clock feeds read 75.9 ps (93.7 ps in release 1.1) |
-| `musette_itp_900` | SIGNOFF FAIL on `clocks`: two leaf nets of the register tree reach far port registers, 95.0 ps at TT on `fe_rsp_target[13]`'s clock pin against sign-off's 60 ps (103.3 ps at SS against 80 ps); every other check passed, `gatesim` 24 of 24 with the mended guards, `drc` not finished. A second build with those leaf drivers at `BUFx24` read 92.2 ps and missed hold by 4.4 ps, and was taken back |
-| `itp_bank_b`, `musette_itp_b` | not built: the B bank's `cleared` stage stopped because its route moved the wires of one held clock net (`clknet_0_g_way[0].u_way_sram.clk`) |
+| `itp_bank` | SIGNOFF PASS: setup +13.3 ps, hold +11.6 ps (FF), 26.13 mW, drop 0.433%, release 1.1's outline (R32's database) |
+| `musette_itp` | SIGNOFF PASS, 30 passed: setup +21.3 ps, hold +5.4 ps (FF), 216.5 mW, drop 0.83%; register clock pins at most 34.1 ps at TT (60 ps); port registers within 53.1 ps of their mean at SS (58.8 ps) |
+| `itp_bank_b` | SIGNOFF PASS, 29 passed, `frozen` among them: setup +16.3 ps, hold +6.9 ps (FF, 10 ps uncertainty), 26.13 mW |
+| `musette_itp_b` | SIGNOFF PASS, 31 passed, `frozen` among them: setup +13.5 ps, hold +1.3 ps (FF, 10 ps uncertainty), 216.5 mW, drop 0.83%; register clock pins at most 34.1 ps at TT |
+| `itp_bank_900` | SIGNOFF PASS: setup +9.5 ps, hold +9.7 ps (FF), 27.35 mW, drop 0.462% (R32's database) |
+| `musette_itp_900` | SIGNOFF PASS, 30 passed: setup +10.5 ps, hold +4.4 ps (FF), 227.2 mW, drop 0.87%; register clock pins at most 49.4 ps at TT |
+| Own checks of A | pass: flat setup +14.2 ps, hold +5.5 ps (FF), flat skew 83.2 ps; every clock-net pin within 69.6 ps at SS (80 ps) |
+| Own checks of B | pass: flat setup +6.8 ps, hold +1.3 ps (FF, 10 ps uncertainty); every clock wire and the grid as A's (432 bank and 371 top clock nets); the ECO touched 0.24% (bank) and 0.29% (top) of the instances; every clock-net pin within 69.6 ps at SS |
+| Own checks of the grade | FAIL on one item: the grade bank's final cells fill 56.1% of its core, where the floorplan check allows 48 to 56% around the specification's 52% (every other check passes; R31's grade bank, built before the SRAM's hold checks were derated, passed it) |
+| Hand-off | every level and revision collected (`make handoff-LEVEL_REV` for each, after its sign-off) |
 
 Release 1.1 and release 1.2's grade stay at their commits, below; a make
 of this commit gives other databases, since the bank's SDC changed.
@@ -110,7 +120,7 @@ the specification's 1.5 mW per SRAM.
 | Hold WNS, slow and fast | 0 ps or more, 5 ps uncertainty (B 10 ps) | bank +10.0, top +3.5, flat +3.5 ps (FF) | R19: bank +5.1, top +1.4, flat +1.4 ps; R25: bank +4.9, top +1.2, flat +1.2 ps | bank +10.3, top +3.1 ps, flat +6.0 ps (FF, 10 ps uncertainty; R31) | R19, R24, R25, own flat timing | met |
 | Max transition | 160 ps (B 120 ps) signal, 80 ps clock | bank 154.7, top 155.1 ps; register clock pins at most 56.2 ps; tree: bank 60.8 ps, top 93.7 ps at the bank clock feeds (R26) | bank 120.0 ps, top within 120 ps; tree: top 93.5 ps (R26) | signal within 120 ps (R27, R29); clock: bank 60.2 ps (R27), top 67.8 ps at the bank clock feeds (R30) | R19, R26, R30, own clock-net check | signal met; clock met in the grade, not met at release 1.1's top feeds (open) |
 | Clock skew | 100 ps | flat 79.1 ps (SS), 42.5 ps (FF) over 29,356 registers | flat 77.7 ps, 41.5 ps | flat 76.2 ps (SS), 35.2 ps (FF) (R31) | R19, own flat timing | met |
-| Port registers from their level's mean arrival | 50 ps | bank 15.0 ps, top 30.2 ps | as A | top +34.7 ps at SS, with `fe_req_ready` clocked late (R29) | R16 | met |
+| Port registers from their level's mean arrival | 50 ps | bank 15.0 ps, top 30.2 ps; R33's top 53.1 ps at SS (sign-off's `port_skew`) | as A | top +34.7 ps at SS, with `fe_req_ready` clocked late (R29); R33 47.3 ps | R16, R33 | met in release 1.1; not met by R33's A top |
 | Static IR drop at SS | 0.5% bank, 1.5% top, 2% summed | bank 0.378% VDD, 0.413% VSS; top 0.814%, 0.833% | grid frozen, same | bank 0.354% (R27), top 0.85% VDD, 0.87% VSS (R29) | R15, R19 | met |
 | Power on the workload at SS | estimate | bank 26.19 mW, top 217.0 mW with eight banks | the same | bank 27.3 mW at 1.111 ns, top 227.0 mW with eight banks (R31) | R19, R24 | recorded |
 | SLVT share, hold buffers | 32% at most; 8% of cell area at most | 0%; whole design 1.90% | 0%; 1.90% | SLVT 0.13% bank, 1.34% top, 0.25% whole design; hold buffers 2.60% (R31) | own cell-share check | met |
@@ -148,6 +158,16 @@ Known weaknesses
   FF was -0.2 ps on `tr_target[10]` before the ECO repaired hold to 3 ps
   (R30), because rerouting the bank branches moved the registers' mean
   clock arrival, from which the port budgets count, by 1.3 ps.
+- On A's top at this commit (R33) the port registers sit up to 53.1 ps from
+  their mean clock arrival at SS (`lookup_id[3]`), which sign-off's 58.8 ps
+  allows but the plan's 50 ps does not. The clock tree stage delays port
+  registers that their leaf trees clock early but only reports those
+  clocked late;
+  R32's top, before the far-sink buffers, read 56.3 ps at the same register.
+  The grade's top reads 47.3 ps.
+- The grade's bank fills 56.1% of its core with its final cells (R32 and
+  R33), over the 48 to 56% that the own floorplan check allows around the
+  specification's 52%, so the grade's own checks fail on that item.
 - The grade's fetch ready register is clocked through a buffer of its own
   (+16.8 ps with it, R29), because its input path meets the training and
   repair terms in the middle of the spine and stayed 3.4 ps short without it.
@@ -163,10 +183,14 @@ Known weaknesses
   `walk_row[3]` inverted on the history address. `make mutant-proofs`
   proves that neither changes an output (design review, rows 29 and 30);
   sign-off still counts them as survivors.
-- The held B's clock wiring rests on the `cleared` stage (R24, R25). The
-  router does not check corner spacing and end-of-line rules against
+- The held B's clock wiring rests on the `cleared` stage (R24, R25, R33).
+  The router does not check corner spacing and end-of-line rules against
   special wiring, so the stage depends on the router's check in a session of
-  its own to find those markers.
+  its own to find those markers, and clears them with every clock net as
+  fixed wiring, the marker nets in guides over their pins, and from its
+  second route on a blockage at each marker left. Its checks also list
+  markers without a clock net (222 on R33's B bank), which sign-off's
+  `drc` and `routing` judge.
 - The testbench allows a bank's clock to run or stop while its update queue
   may hold a write, since the bench does not see the queue; the gate closing
   again after `scan_en` falls is not checked.
